@@ -1,0 +1,142 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who had only the requirements and the plan. Each finding below has the
+case that failed, its severity, the fix now in the specification, and the
+bench run or layout run that covers it. Bench runs are named as in
+``design.json``. A finding marked open is covered by a layout run that has
+not been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Lanes started after symbol 6 of PRB 0 ask a single-port grid bank
+       for a read and a write in the same cycle, and the writer cannot stall.
+     - serious
+     - Lanes start after the slot's last grid write, only on a complete
+       slot. A slot start into a bank still being read is refused.
+     - Assertion in ``grid_bank`` in every run; ``workload`` for the
+       latency that results
+   * - R2
+     - At full load (36 users at delta-shift 1) no tap is free, the noise
+       estimate is zero and every DTX reads as ACK or NACK.
+     - serious
+     - The data symbols are also despread with the unused fourth cover
+       code, whose taps give each PRB's noise.
+     - ``dtx_full``
+   * - R3
+     - 1b symbols lie on the axes, so quadrant signs decide at random, and
+       S(ns) = j on odd n'(ns) turns 1a data onto the imaginary axis.
+     - serious
+     - S(ns) is removed, 1a is decided on the sign of Re and 1b on the signs
+       of Re + Im and Re - Im.
+     - ``s_odd``
+   * - R4
+     - A core reset in symbol 2 leaves an older slot's symbols in the bank,
+       and a dropped slot pairs page 0 of one subframe with page 1 of the
+       next for RM decoding.
+     - serious
+     - The writer waits for symbol 0, subcarrier 0 after a reset or a tag
+       jump. Store pages record their slot number, and RM decoding runs only
+       on consecutive slots, else erasure words.
+     - ``tags``, ``reset_core``
+   * - R5
+     - A ring reset during a pending apply clears the image while the core's
+       synchronized request is high, and the core copies zeros.
+     - serious
+     - The image flip-flops have no reset. A ring reset clears only the
+       shift and handshake control, and ``ring_busy`` covers the reset.
+     - ``reset_ring``
+   * - R6
+     - BIST on the result buffer with results queued leaves zeros as valid
+       results after exit, and BIST on a grid bank drops writer REs.
+     - serious
+     - BIST entry drops the slot and holds ``desc_ready`` and ``res_valid``
+       low. BIST exit resets the datapath.
+     - ``bist``
+   * - R7
+     - With the result buffer full for two slots, a waiting combiner reads
+       a store page already rewritten.
+     - serious
+     - The datapath never stalls. A slot's results start only with room for
+       all of them, else the slot is dropped whole and counted.
+     - ``backpressure``
+   * - R8
+     - About 1,190 SRAM input pins repaired to near-zero hold slack in
+       revision A each fail revision B's extra 20 ps, against an ECO limit
+       of about 1,240 instances.
+     - serious
+     - Revision A repairs SRAM inputs to at least 60 ps of hold slack plus
+       a margin at both corners. B's ECO size is forecast from A's first
+       routed database.
+     - Open: first routed run
+   * - R9
+     - An outline sized at exactly 56 % for A exceeds it once B's hold
+       cells are added.
+     - serious
+     - The outline is sized from A's area plus B's expected cells.
+     - Open: first routed run and its forecast
+   * - R10
+     - A full format 2 PRB gives 84 values per antenna against 72 drain
+       registers.
+     - moderate
+     - Format 2 values stream to the store per symbol with masked
+       half-entry writes.
+     - ``f2_full``
+   * - R11
+     - Taking the format 2 window from the delta-shift adds the neighbour
+       user at delta-shift 2.
+     - moderate
+     - Format 2 has its own window length in the ring.
+     - ``f2_full``
+   * - R12
+     - The cyclic-shift ramp was seeded with the group-hopping seed instead
+       of the cell identity.
+     - moderate
+     - ``c_init`` is the cell identity (TS 36.211 section 5.4).
+     - Model self-check; every run uses a cell identity above 30
+   * - R13
+     - The MAC refills the odd page while the decoder still reads A and tags
+       from it.
+     - moderate
+     - The sequencer latches a decode list when the odd slot's lanes
+       finish.
+     - ``workload``, ``f2_full``
+   * - R14
+     - The unit estimates sum to 35,600 cells, 15 % over the planned size.
+     - moderate
+     - Unit budgets sum to 31,000 with two lanes, and LANES is set at the
+       first synthesis.
+     - First synthesis, recorded in the specification
+   * - R15
+     - SRAM input hold was understated (0.89 ns, and 1.06 ns on the
+       256x48 data and mask).
+     - moderate
+     - Figures per pin group in the specification, with room for hold cells
+       at the macro pin edges.
+     - Open: first routed run
+   * - R16
+     - ``ring_busy`` is low during a ring reset, so a shift is lost.
+     - moderate
+     - As R5.
+     - ``reset_ring``
+   * - R17
+     - A copy only at a slot boundary never happens with the front end idle.
+     - moderate
+     - The copy happens at once when idle, else at the next subframe
+       boundary.
+     - ``apply_race``, ``reset_core``
+   * - R18
+     - An apply between the slots of a subframe weights one RM codeword
+       4:1.
+     - minor
+     - As R17.
+     - ``apply_race``

@@ -1,0 +1,694 @@
+PUCCH detector specification
+============================
+
+The PUCCH detector takes the PUCCH region of every SC-FDMA symbol of a
+four-antenna LTE small cell from the FFT front end and returns one decision
+for every configured format 1, 1a or 1b resource in each slot, and one
+decoded word for every format 2 resource in each subframe. It runs at
+122.88 MHz in IHP SG13G2 as the flat level ``pucch_detector``. Revision B is
+an ECO on revision A's routed database, signed off as
+``pucch_detector_revb``.
+
+The block follows the FX ordering of *Implementing Correlators for the SKA*
+(sections III and VII). A whole slot is first stored in a double-buffered
+grid. The correlator lanes then transform each PRB-symbol before they
+correlate it, and each accumulation completes in local registers before its
+result is written to memory.
+
+The ports, words and protocols are given in the interface specification
+(``doc/interface.rst``). This document gives the function, bit-exact, and the
+plan that implements it.
+
+Data flow
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+     - Rate
+   * - Input writer
+     - ``re_writer``
+     - Writes each RE of the four antennas into the slot's grid bank
+       (address symbol x 72 + subcarrier, bank by slot parity)
+     - 4 REs a cycle, never stalled
+   * - Grid banks
+     - ``grid_bank`` x 8
+     - One 512x32 SRAM for each antenna and slot parity
+     - 1 access a cycle
+   * - Correlator lane
+     - ``corr_lane`` x LANES
+     - Derotation, 12-point DFT, cover-code despreading, windows, scaling,
+       noise from the fourth cover code
+     - 1 RE a cycle, 84 cycles an antenna PRB-slot
+   * - Correlation store
+     - ``corr_store`` x 4
+     - One 256x48 SRAM for each antenna, two pages by slot parity
+     - 1 access a cycle
+   * - Channel estimator
+     - ``chan_est``
+     - PRB noise over four antennas, the format 2 noise mean, format 2
+       channel sums
+     - per PRB and per user
+   * - Combiner and detector
+     - ``mrc_half`` x 2, ``mrc_detect``
+     - Maximum-ratio combining, S(ns) removal, ACK/NACK/DTX decision, format 2
+       soft bits
+     - 1 user-antenna product a cycle in each half
+   * - RM decoder
+     - ``rm_decoder``
+     - Maximum-likelihood (20,A) decoding, A up to 13
+     - 8 codewords a cycle
+   * - Sequencer
+     - ``sequencer``, ``cs_hopping``
+     - Descriptor walks, lane jobs, result and decode scheduling, page and
+       drop accounting, cell-specific cyclic-shift ramp
+     - per slot
+   * - Descriptor table
+     - ``desc_table``
+     - 256x32 SRAM, two pages of 128 descriptors
+     - MAC stalled by ``desc_ready``
+   * - Result buffer
+     - ``result_buffer``
+     - 256x32 SRAM as a FIFO of 128 results of 64 bits
+     - 1 result per 4 cycles
+   * - Register ring
+     - ``cfg_ring``
+     - 32-byte ring on ``ring_clk``, apply handshake into ``clk_core``
+     - on apply
+   * - BIST access
+     - ``bist_mux``
+     - BIST port to any one of the 14 SRAMs
+     - 1 access a cycle
+
+Support modules: ``sram_512x32``, ``sram_256x48`` and ``sram_256x32`` (macro
+wrappers with the BIST mux and the read capture register), ``clock_gate``
+(sg13g2_slgcp_1), ``reset_sync`` and ``sync_2ff``.
+
+LANES is 1 or 2. With two lanes, lane 0 serves antennas 0 and 1 and lane 1
+serves antennas 2 and 3, each one antenna PRB-slot (84 REs) after the other.
+With one lane, lane 0 serves all four antennas in turn.
+
+Signal processing
+-----------------
+
+All arithmetic is in two's complement integers. Two operations recur:
+
+* ``rnd(x, s)`` is ``x`` for ``s = 0`` and ``(x + 2^(s-1)) >> s`` with an
+  arithmetic shift (floor) otherwise.
+* ``satN(x)`` clamps ``x`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+
+A complex value is a pair (I, Q). In memory and on ports I is the upper half.
+
+Slot, symbols and formats
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slot (number ns, 0 to 19) has seven symbols l = 0 to 6 and 72 subcarriers
+(6 PRBs of 12). Every PRB is either format 1 (all of 1, 1a and 1b) or
+format 2 for the whole slot. A PRB's format is the format of its first
+descriptor in the page; a PRB with no descriptor is treated as format 1.
+
+.. list-table:: Symbol roles (normal cyclic prefix)
+   :header-rows: 1
+
+   * - Format
+     - Data symbols
+     - DMRS symbols
+   * - 1, 1a, 1b
+     - l = 0, 1, 5, 6 (cover index m = 0, 1, 2, 3)
+     - l = 2, 3, 4 (m = 0, 1, 2)
+   * - 2
+     - l = 0, 2, 3, 4, 6 (data index i = 0 to 4)
+     - l = 1, 5
+
+Cell-specific cyclic shift
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ncs_cell(ns, l) = sum over i = 0..7 of c(56 ns + 8 l + i) x 2^i`` (TS 36.211
+section 5.4), with c the length-31 Gold sequence of TS 36.211 section 7.2 with
+``c_init`` equal to the cell identity (``cell_id``). That is
+``c(n) = x1(n + 1600) xor x2(n + 1600)``, ``x1(0) = 1``, ``x1(1..30) = 0``,
+``x1(n + 31) = x1(n + 3) xor x1(n)``, ``x2(0..30)`` the bits of ``c_init``
+(bit i at n = i), and
+``x2(n + 31) = x2(n + 3) xor x2(n + 2) xor x2(n + 1) xor x2(n)``.
+The derotator uses ``ncs(l) = ncs_cell(ns, l) mod 12``.
+
+Derotation
+~~~~~~~~~~
+
+Each RE x(n, l) of a PRB (n = 0 to 11 within the PRB, 16-bit I and Q) is
+multiplied by ``e^(-j 2 pi q / 24)`` with
+
+``q(n, l) = (3 phi_u(n) + 2 ncs(l) n) mod 24``
+
+where ``phi_u(n)`` is the base sequence of group u of the slot (table below,
+TS 36.211 table 5.5.1.2-1, values -3, -1, 1 and 3) and u is the ring's group
+for slot ns. The coefficient table holds, for q = 0 to 23,
+``C(q) = (round(256 cos(2 pi q / 24)), -round(256 sin(2 pi q / 24)))``, which
+has no ties. With ``(cr, ci) = C(q)``:
+
+* ``yr = xr cr - xi ci``, ``yi = xr ci + xi cr`` (exact)
+* ``d = (sat10(rnd(yr, 8 + in_shift)), sat10(rnd(yi, 8 + in_shift)))``
+
+``in_shift`` (0 to 7) is a ring field. The derotated value d has 10-bit I and Q.
+
+DFT
+~~~
+
+For each PRB-symbol the lane takes the 12-point DFT of the derotated values:
+
+``acc(k) = sum over n = 0..11 of d(n) W(k n mod 12)``, k = 0 to 11, exact, with
+``W(m) = C(2m)``, so ``W(m) = (round(256 cos(2 pi m / 12)), -round(256 sin(2 pi m / 12)))``.
+The complex products are exact:
+``(dr wr - di wi, dr wi + di wr)``.
+
+``T(k) = (sat12(rnd(accr(k), 9)), sat12(rnd(acci(k), 9)))``
+
+A user at cyclic shift n_cs (after the cell ramp is removed) appears at tap
+``k = n_cs``. A path delayed by one tap appears at ``n_cs - 1`` (mod 12).
+
+Despreading, format 1
+~~~~~~~~~~~~~~~~~~~~~
+
+Data taps are despread with the four length-4 cover codes (TS 36.211 table
+5.4.1-2, with the fourth code as noise reference):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code c
+     - w_c(0..3)
+   * - 0
+     - +1 +1 +1 +1
+   * - 1
+     - +1 -1 +1 -1
+   * - 2
+     - +1 -1 -1 +1
+   * - 3 (noise)
+     - +1 +1 -1 -1
+
+``D(c, k) = sum over m of w_c(m) T_l(m)(k)``, exact (14 bits).
+
+DMRS taps are despread with the conjugate of the length-3 codes of TS 36.211
+table 5.5.2.2.1-2. Code c at DMRS index m rotates by ``r = (c m) mod 3``:
+
+* ``rot(v, 0) = v``
+* ``rot(v, 1) = (rnd(-128 vr + 222 vi, 8), rnd(-128 vi - 222 vr, 8))``
+* ``rot(v, 2) = (rnd(-128 vr - 222 vi, 8), rnd(-128 vi + 222 vr, 8))``
+
+``R(c, k) = sum over m = 0..2 of rot(T_l(m)(k), (c m) mod 3)``, c = 0 to 2,
+exact (14 bits).
+
+Windows and scaling, format 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The window length ``W`` is the ring's ``wlen`` for the cell's delta-shift
+(1 to 3; a field value of 0 means 1). For c = 0 to 2 and every tap k:
+
+* ``Vd(c, k) = sat12(rnd(sum over i = 0..W-1 of D(c, (k - i) mod 12), f1_shift))``
+* ``Vr(c, k) = sat12(rnd(sum over i = 0..W-1 of R(c, (k - i) mod 12), f1_shift))``
+
+per I and Q. A format 1 user with cover index n_oc and shift n_cs has the
+data value ``y = Vd(n_oc, n_cs)`` and the channel value ``h = Vr(n_oc, n_cs)``.
+
+Noise, format 1 PRB
+~~~~~~~~~~~~~~~~~~~
+
+For each antenna a, ``N_a = sum over k of (qr^2 + qi^2)`` with
+``q = (sat12(rnd(D(3, k)r, f1_shift)), sat12(rnd(D(3, k)i, f1_shift)))``
+(27 bits unsigned). The PRB's noise is ``Nprb = N_0 + N_1 + N_2 + N_3``
+(29 bits).
+
+Format 2 values
+~~~~~~~~~~~~~~~
+
+For every symbol l of a format 2 PRB and each user at shift n_cs, with the
+format 2 window ``W2`` (ring, 0 means 1):
+
+``v(l) = sat12(rnd(sum over i = 0..W2-1 of T_l((n_cs - i) mod 12), f2_shift))``
+
+per I and Q. Each user has seven values per antenna and slot, l = 0 to 6.
+
+Combining and decision, format 1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For a user with values ``h_a``, ``y_a`` on antennas a = 0 to 3:
+
+* ``z = sum over a of conj(h_a) y_a``, that is
+  ``zr = sum (hr yr + hi yi)`` and ``zi = sum (hr yi - hi yr)``
+* ``E = sum over a of (hr^2 + hi^2)`` (26 bits unsigned)
+* If the descriptor's ``s_odd`` is set, ``z`` is multiplied by -j:
+  ``(zr, zi) := (zi, -zr)``.
+* The user is detected when ``256 E > thr_f1 x Nprb`` (``thr_f1`` 16 bits
+  from the ring). Otherwise it is DTX.
+* Format 1a: ``b0 = 1`` when ``zr < 0``, else 0.
+* Format 1b: with ``p = zr + zi`` and ``m = zr - zi``:
+  ``b0 = 1`` when ``m < 0``, ``b1 = 1`` when ``p < 0``, which decides
+  00 for +1, 11 for -1, 10 for +j and 01 for -j (TS 36.211 table 5.4.1-1).
+* Format 1 (scheduling request): no bits.
+
+A DTX decision or a format 1 decision reports ``b0 = b1 = 0``.
+
+Format 2 soft bits and detection
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For slot s = 0 (the even slot, store page 0) and s = 1 (the odd slot,
+page 1), and each antenna a:
+
+* ``g(s, a) = v(l=1) + v(l=5)`` (13 bits)
+* for data index i = 0 to 4 at symbol l(i) in 0, 2, 3, 4, 6:
+  ``z(s, i) = sum over a of conj(g(s, a)) v(s, a, l(i))``
+* ``sb(10 s + 2 i) = sat8(rnd(zr(s, i), soft_shift))`` and
+  ``sb(10 s + 2 i + 1) = sat8(rnd(zi(s, i), soft_shift))``
+* ``E2 = sum over s and a of |g(s, a)|^2``
+
+A positive soft bit stands for coded bit 0 (QPSK of TS 36.211 section
+7.1.2). The block does not descramble (TS 36.211 section 5.4.2): the
+coded bits are correlated as received.
+
+The format 2 noise ``N2`` is the mean of ``Nprb`` over the format 1 PRBs
+(``n`` of them) of the odd slot:
+``N2 = (sum of Nprb x R(n)) >> 10`` with ``R(1..6) = 1024, 512, 341, 256,
+205, 171``. With ``n = 0``, ``N2 = noise_floor x 256``. The resource is
+detected when ``256 E2 > thr_f2 x N2``.
+
+RM (20,A) decoding
+~~~~~~~~~~~~~~~~~~
+
+The candidate words are ``u = 0 .. 2^A - 1`` with information bits
+``a_i = (u >> i) & 1``. The coded bit j (0 to 19) is
+``c_j(u) = xor over i < A of a_i M(j, i)`` with M the basis of TS 36.212
+table 5.2.3.3-1 (below). The metric is
+
+``C(u) = sum over j of sb(j) (1 - 2 c_j(u))`` (13 bits signed)
+
+The decoder returns the u with the largest C and the first such u where
+several tie. It scores 8 candidates a cycle (``u = 8 t`` to ``8 t + 7``;
+candidates at or above ``2^A`` are not scored) and keeps the best in a
+one-cycle compare-select loop with a strictly-greater replace, so a
+resource takes ``max(1, 2^A / 8)`` cycles of scoring.
+
+Descriptors and store layout
+----------------------------
+
+The descriptor word is given in the interface specification. The sequencer
+walks the page in order and assigns the resources:
+
+* A descriptor is skipped when a field is out of range (PRB above 5, n_cs
+  above 11, n_oc of 3, or a format 2 A of 0 or above 13), when its PRB is
+  below the previous descriptor's, when its format differs from its PRB's
+  first descriptor, when its PRB already has 36 format 1 or 12 format 2
+  resources, or when the store page has no room for it.
+* The j-th format 1 resource that is kept (j from 0) takes store entry j. The
+  data value lies in bits 23:0 and the channel value in bits 47:24.
+* The k-th format 2 resource that is kept (k from 0) takes the 24-bit half
+  entries ``H = 256 - 7 (k + 1) + l`` for l = 0 to 6. Half H lies in entry
+  ``H >> 1``, bits 23:0 for even H and 47:24 for odd H.
+* A format 1 resource fits while ``2 (j + 1) <= 256 - 7 k``; a format 2
+  resource fits while ``256 - 7 (k + 1) >= 2 j`` (j and k counted so far).
+
+So a page holds 128 format 1 resources, or 36 format 2 resources (252
+halves), or a mix. Every kept format 1 resource gives one result word. The
+format 2 resources of the odd slot's page form the decode list (A, tag,
+descriptor index), latched when the odd slot's lanes finish, so the MAC can
+reload that page during decoding. The k-th format 2 resource of the even and
+the odd page are taken as the same user.
+
+Sequencing
+----------
+
+A slot is complete when all 504 REs of each antenna arrived in order (see
+the interface specification). Its lane work starts when
+
+* the lanes are free,
+* for an even slot, the decoder no longer reads store page 0,
+* and the configuration has ``enable`` set and the slot's descriptor page is
+  loaded. A slot without a loaded page, or with detection disabled, is
+  released at once and gives no results. Its loaded page, if any, is freed.
+
+For every PRB, 0 to 5, the sequencer loads the PRB's resource list into the
+lanes and issues one job per antenna. Each lane reads 84 REs (symbol 0 to 6,
+subcarrier 0 to 11 of the PRB), derotates, transforms and despreads them, and
+writes the store. A format 1 PRB's values are drained to the store from a
+drain set while the lane accumulates the next antenna. A format 2 PRB's
+values are written as soon as each symbol's taps are out, with bit-masked
+half-entry writes.
+
+When all four antennas of a PRB are in the stores, the sequencer reads back
+the PRB's format 1 resources one by one, and the combiner and detector form
+their result words. Before the first of a slot's results, the sequencer
+checks that the result buffer has room for all of them. If it has not, the
+slot's format 1 results are dropped whole and counted. The decoder does the
+same for the format 2 words of a subframe. A status word with the count of
+dropped slots is written once the buffer has room again.
+
+After an odd slot, the decoder takes the decode list. When store page 0
+holds the slot just before page 1's (its recorded slot number is one less),
+it decodes each resource; otherwise it writes an erasure word for each. The
+subframe's format 2 words follow the odd slot's format 1 decisions.
+
+Result order is fixed, except for status words: slots in order, format 1
+decisions of a slot in descriptor order, then for an odd slot its
+subframe's format 2 words or erasures in decode-list order.
+
+Timeline and budgets
+~~~~~~~~~~~~~~~~~~~~
+
+A slot lasts 61,440 cycles (0.5 ms at 122.88 MHz). Lane work begins after the
+slot's last grid write, because the banks are single-port and the writer
+cannot be stalled (review finding R1).
+
+.. list-table:: From the slot's last grid write to its last format 1 result
+   :header-rows: 1
+
+   * - Step
+     - 2 lanes
+     - 1 lane
+   * - Lanes, 6 PRB-slots of 168 (or 336) cycles
+     - 1,008
+     - 2,016
+   * - Lane, drain, store and combiner pipeline
+     - 40
+     - 40
+   * - Last PRB's 36 results at 4 cycles each
+     - 144
+     - 144
+   * - Output register and handshake
+     - 10
+     - 10
+   * - Total
+     - 1,202 of 1,300
+     - 2,210 of 2,500
+
+The lanes are busy 168 cycles per PRB-slot with two lanes, which meets the
+throughput limit exactly. The combiner reads a PRB's resources in 36 of the
+next PRB's 168 cycles and the drains write 72, so the store's single port has
+60 cycles to spare. The result buffer takes 4 of its single-port cycles per
+result (two writes, two reads): 144 of 168.
+
+Decoding 36 resources at A = 13 takes 36 x 1,024 = 36,864 cycles of scoring
+plus about 30 cycles a resource for the soft bits, 38,000 in all. It must end
+before the next even slot's lanes write store page 0, 61,440 cycles after the
+odd slot's last write, less that slot's writing time (504 cycles): about
+60,900 cycles. The margin is 23,000 cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+     - BIST index
+   * - 8
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - Grid bank of antenna a, slot parity p
+     - 2 a + p
+   * - 4
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - Correlation store of antenna a
+     - 8 + a
+   * - 1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Descriptor table
+     - 12
+   * - 1
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - Result buffer
+     - 13
+
+Every macro sits in a wrapper that ties A_DLY high and A_BIST_EN low with the
+macro's own BIST pins tied off, puts the BIST mux on the functional pins, and
+captures every DOUT bit in a register with no logic before it. A request
+presented in cycle c is sampled by the macro at the end of c, and its data
+leaves the capture register in cycle c + 2.
+
+The slow-corner Liberty (1.08 V, 125 C) gives these figures, which set the
+wrapper design and the hold repair of revision A:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Clock to DOUT
+     - Hold on address, data, mask
+   * - 512x32
+     - about 6.5 ns
+     - about 0.89 ns
+   * - 256x48
+     - about 5.3 ns
+     - about 1.06 ns on data and mask
+   * - 256x32
+     - about 5.3 ns
+     - about 0.89 ns
+
+With a 8.138 ns period less 0.25 ns uncertainty, the 512x32 read leaves about
+0.7 ns of setup slack at its capture register, so nothing may sit between
+DOUT and that register. About 1,190 macro input pins need hold delay at the
+slow corner. Revision B adds 20 ps of hold uncertainty to each, so revision A
+repairs these inputs to at least 60 ps of hold slack plus a margin at both
+corners (review finding R8).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk_core``
+     - 8.138 ns (122.88 MHz, four times 30.72 Msps)
+     - everything but the ring
+   * - ``ring_clk``
+     - 20 ns (50 MHz), asynchronous to ``clk_core``
+     - the register ring
+
+The two clocks meet in one place, the ring's apply handshake. The request
+and the acknowledge each pass a two-flop synchronizer. The core reads the
+ring image only while the synchronized request is high and the image is held
+still (``ring_busy`` refuses shifts), so the image is quasi-static data
+qualified by the request. Its paths are bounded by ``set_max_delay
+-ignore_clock_latency`` at one ``clk_core`` period and released from hold.
+
+Each clock has its own reset (``rst_core_n``, ``rst_ring_n``), asserted
+asynchronously and released through a ``reset_sync``. The interface
+specification gives what each reset alone does.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - as above
+     - ``test_mode = 0``, ``scan_en = 0``
+   * - ``shift``
+     - both at 40 ns (25 MHz)
+     - ``test_mode = 1``, ``scan_en = 1``
+
+Every flip-flop becomes a scan flip-flop after synthesis. Eight chains are
+stitched by placement: chains 0 to 6 hold the ``clk_core`` flip-flops and
+chain 7 the ``ring_clk`` ones, so no chain crosses a domain, and no chain
+ends on a synchronizer's first stage. ``test_mode`` enables every clock gate
+and bypasses the reset synchronizers. Clock gates stop each unit while it is
+idle: the lanes, the combiner, the decoder and the ring image between uses.
+
+Unit interfaces
+---------------
+
+The units are joined as below. Every signal is on ``clk_core`` unless it is
+named for the ring. Times are in cycles of the consuming unit.
+
+Lane jobs
+~~~~~~~~~
+
+The sequencer gives each lane one job per antenna PRB-slot:
+``job_valid``/``job_ready``, ``job_prb`` (3 bits), ``job_ant`` (which of the
+lane's antennas, selecting its bank and store), ``job_page`` (slot parity),
+``job_f2``, ``job_wlen`` (1 to 3), ``job_count`` (resources, 0 to 36),
+``job_base`` (first store entry, format 1, or ``k`` of the first format 2
+resource) and ``job_list`` (resource list bank). The slot's constants are
+held for the lane: group ``u``, ``ncs(l)`` for l = 0 to 6, ``in_shift``,
+``f1_shift`` and ``f2_shift``.
+
+The sequencer writes a PRB's resource list into a lane's list bank before
+its first job: ``list_we``, ``list_bank``, ``list_index`` (0 to 35),
+``list_ncs`` and ``list_noc``. A lane keeps two list banks, so the list of
+the next PRB can be written while the current one drains.
+
+A lane reads its bank with ``bank_req``, ``bank_ant``, ``bank_page`` and
+``bank_addr`` (9 bits), and receives ``bank_rdata`` two cycles later. It
+writes its stores with ``store_we``, ``store_ant``, ``store_addr`` (page x
+128 + entry), ``store_din`` and ``store_mask`` (48 bits each). It reports
+``noise_valid``, ``noise_prb``, ``noise_ant`` and ``noise_value`` (27 bits)
+for each format 1 antenna PRB-slot, and ``ant_done`` with its PRB and
+antenna once that antenna's last store write is issued. Lane writes to a
+store are never stalled.
+
+Store reads
+~~~~~~~~~~~
+
+The sequencer reads all four stores in one cycle (``rd_req``, ``rd_addr``)
+only in a cycle in which no lane writes a store, and the data arrives two
+cycles later. Reads never delay lane writes.
+
+Combiner and detector
+~~~~~~~~~~~~~~~~~~~~~
+
+Each ``mrc_half`` takes, per cycle, one (h, y) pair for each of its two
+antennas (h 13 bits, y 12 bits, I and Q) and returns ``conj(h0) y0 +
+conj(h1) y1`` and ``|h0|^2 + |h1|^2``. ``mrc_detect`` adds the halves and
+makes the format 1 decision from the PRB noise that ``chan_est`` holds, or,
+for format 2, the soft bits and ``E2``. ``rm_decoder`` takes 20 soft bits, A
+and a start, and returns the best word and metric.
+
+Floorplan
+---------
+
+The outline is a rectangle of 1.5:1 with the long side east-west. Its core
+area is the standard-cell and macro area over 0.56, taken after revision B's
+hold and transition cells, so that revision B also stays at or below 56 % in
+the same outline. The first estimate, 1.15 mm2 of cells after the tree and
+repair plus 1.02 mm2 of macros, gives 3.9 mm2, or 2.42 x 1.61 mm. The outline
+is fixed from the first placed design and frozen at RTL freeze.
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (mm2)
+   * - 512x32
+     - 416.64 x 191.34
+     - 8
+     - 0.638
+   * - 256x48
+     - 596.48 x 118.78
+     - 4
+     - 0.283
+   * - 256x32
+     - 416.64 x 118.78
+     - 2
+     - 0.099
+   * - Total
+     -
+     - 14
+     - 1.020
+
+* The grid banks of antennas 2 and 3 form the north row (R0, pins south),
+  those of antennas 0 and 1 the south row (MX, pins north). Each row is
+  4 x 416.64 + 3 x 20 = 1,727 um long from the west corner.
+* The centre spine runs from about x = 420 um to 2,070 um. Its upper half
+  holds stores 2 and 3 and the descriptor table (MX, pins north), its lower
+  half stores 0 and 1 and the result buffer (R0, pins south).
+* Two logic channels of about 490 um remain. Lane 1 and the combiner half of
+  antennas 2 and 3 lie in the north channel, lane 0 and the other half in the
+  south channel. Data crosses each channel from bank to lane to store.
+* The west strip (x below 420 um) holds the input writer beside the ``re_``
+  pins. The east region holds the detector, decoder, sequencer, ring and
+  BIST logic.
+* Signals use Metal1 to Metal5. The grid has Metal1 rails, horizontal Metal5
+  straps that also cross the macros' Metal4 supply pins, and vertical
+  TopMetal1 straps, which are the block's supply pins. TopMetal2 is left to
+  the chip. The static drop limit is 3 % per rail.
+* The density along the macro pin edges is kept low for the capture
+  registers and for revision B's hold cells.
+
+Tables
+------
+
+Base sequences, phi_u(n) for n = 0 to 11 (TS 36.211 table 5.5.1.2-1):
+
+.. code-block:: text
+
+   u  0: -1  1  3 -3  3  3  1  1  3  1 -3  3
+   u  1:  1  1  3  3  3 -1  1 -3 -3  1 -3  3
+   u  2:  1  1 -3 -3 -3 -1 -3 -3  1 -3  1 -1
+   u  3: -1  1  1  1  1 -1 -3 -3  1 -3  3 -1
+   u  4: -1  3  1 -1  1 -1 -3 -1  1 -1  1  3
+   u  5:  1 -3  3 -1 -1  1  1 -1 -1  3 -3  1
+   u  6: -1  3 -3 -3 -3  3  1 -1  3  3 -3  1
+   u  7: -3 -1 -1 -1  1 -3  3 -1  1 -3  3  1
+   u  8:  1 -3  3  1 -1 -1 -1  1  1  3 -1  1
+   u  9:  1 -3 -1  3  3 -1 -3  1  1  1  1  1
+   u 10: -1  3 -1  1  1 -3 -3 -1 -3 -3  3 -1
+   u 11:  3  1 -1 -1  3  3 -3  1  3  1  3  3
+   u 12:  1 -3  1  1 -3  1  1  1 -3 -3 -3  1
+   u 13:  3  3 -3  3 -3  1  1  3 -1 -3  3  3
+   u 14: -3  1 -1 -3 -1  3  1  3  3  3 -1  1
+   u 15:  3 -1  1 -3 -1 -1  1  1  3  1 -1 -3
+   u 16:  1  3  1 -1  1  3  3  3 -1 -1  3 -1
+   u 17: -3  1  1  3 -3  3 -3 -3  3  1  3 -1
+   u 18: -3  3  1  1 -3  1 -3 -3 -1 -1  1 -3
+   u 19: -1  3  1  3  1 -1 -1  3 -3 -1 -3 -1
+   u 20: -1 -3  1  1  1  1  3  1 -1  1 -3 -1
+   u 21: -1  3 -1  1 -3 -3 -3 -3 -3  1 -1 -3
+   u 22:  1  1 -3 -3 -3 -3 -1  3 -3  1 -3  3
+   u 23:  1  1 -1 -3 -1 -3  1 -1  1  3 -1  1
+   u 24:  1  1  3  1  3  3 -1  1 -1 -3 -3  1
+   u 25:  1 -3  3  3  1  3  3  1 -3 -1 -1  3
+   u 26:  1  3 -3 -3  3 -3  1 -1 -1  3 -1 -3
+   u 27: -3 -1 -3 -1 -3  3  1 -1  1  3 -3 -3
+   u 28: -1  3 -3  3 -1  3  3 -3  3  3 -1 -1
+   u 29:  3 -3 -3 -1 -1 -3 -1  3 -3  3  1 -1
+
+A ring group value of 30 or 31 is taken as 0 or 1.
+
+RM basis M(j, i), j = 0 to 19, i = 0 to 12 (TS 36.212 table 5.2.3.3-1):
+
+.. code-block:: text
+
+   j  0: 1 1 0 0 0 0 0 0 0 0 1 1 0
+   j  1: 1 1 1 0 0 0 0 0 0 1 1 1 0
+   j  2: 1 0 0 1 0 0 1 0 1 1 1 1 1
+   j  3: 1 0 1 1 0 0 0 0 1 0 1 1 1
+   j  4: 1 1 1 1 0 0 0 1 0 0 1 1 1
+   j  5: 1 1 0 0 1 0 1 1 1 0 1 1 1
+   j  6: 1 0 1 0 1 0 1 0 1 1 1 1 1
+   j  7: 1 0 0 1 1 0 0 1 1 0 1 1 1
+   j  8: 1 1 0 1 1 0 0 1 0 1 1 1 1
+   j  9: 1 0 1 1 1 0 1 0 0 1 1 1 1
+   j 10: 1 0 1 0 0 1 1 1 0 1 1 1 1
+   j 11: 1 1 1 0 0 1 1 0 1 0 1 1 1
+   j 12: 1 0 0 1 0 1 0 1 1 1 1 1 1
+   j 13: 1 1 0 1 0 1 0 1 0 1 1 1 1
+   j 14: 1 0 0 0 1 1 0 1 0 0 1 0 1
+   j 15: 1 1 0 0 1 1 1 1 0 1 1 0 1
+   j 16: 1 1 1 0 1 1 1 0 0 1 0 1 1
+   j 17: 1 0 0 1 1 1 0 0 1 0 0 1 1
+   j 18: 1 1 0 1 1 1 1 1 0 0 0 0 0
+   j 19: 1 0 0 0 0 1 1 0 0 0 0 0 0
+
+Size
+----
+
+.. list-table:: Cell budget per unit, two lanes
+   :header-rows: 1
+
+   * - Part
+     - Budget (cells)
+   * - Two lanes
+     - 16,000
+   * - Grid and store wrappers with capture registers
+     - 2,600
+   * - Channel estimator, combiner and detector
+     - 3,800
+   * - RM decoder
+     - 4,300
+   * - Sequencer, tables, result buffer and output
+     - 2,400
+   * - Ring, BIST access, resets and clock gates
+     - 1,900
+   * - Total
+     - 31,000
+
+The synthesized counts and the LANES choice are recorded below once the
+first synthesis has run.
