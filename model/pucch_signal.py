@@ -1,0 +1,204 @@
+# PUCCH signal generator
+
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from pucch_model import (ANTENNAS, F1_DATA_SYMBOLS, F1_DMRS_SYMBOLS, F2_DATA_SYMBOLS, F2_DMRS_SYMBOLS, PHI,
+                         SUBCARRIERS, SYMBOLS, descriptor_word, ncs_cell, rm_encode)
+
+
+@dataclass
+class F1User:
+    prb: int
+    ncs: int
+    noc: int
+    kind: int = 0
+    bits: tuple = (0, 0)
+    s_odd: int = 0
+    dtx: bool = False
+    taps: int = 1
+
+
+@dataclass
+class F2User:
+    prb: tuple
+    ncs: tuple
+    a_bits: int
+    info: int
+    dtx: bool = False
+    taps: int = 1
+
+    def coded_bits(self):
+        return rm_encode([(self.info >> i) & 1 for i in range(self.a_bits)])
+
+
+@dataclass
+class Channel:
+    level: float = 320.0
+    snr_db: float = 6.0
+    fading: bool = False
+    delay_power: float = 0.3
+
+
+# Modulation
+def f1_symbol(user):
+    if user.kind == 1:
+        return complex(1 - 2 * user.bits[0])
+    if user.kind == 2:
+        p = 1 - 2 * user.bits[0]
+        m = 1 - 2 * user.bits[1]
+        return ((p + m) + 1j * (m - p)) / 2
+    return 1.0 + 0j
+
+
+def qpsk(b0, b1):
+    return ((1 - 2 * b0) + 1j * (1 - 2 * b1)) / np.sqrt(2)
+
+
+def f2_symbols(user, parity):
+    coded = user.coded_bits()
+    return [qpsk(coded[10 * parity + 2 * i], coded[10 * parity + 2 * i + 1]) for i in range(5)]
+
+
+# Sequences
+def base_sequence(u):
+    return np.exp(1j * np.pi * PHI[u] / 4)
+
+
+def shifted_sequence(u, cell_id, ns, l, ncs):
+    n = np.arange(12)
+    total = (ncs_cell(cell_id, ns, l) + ncs) % 12
+    return base_sequence(u) * np.exp(2j * np.pi * total * n / 12)
+
+
+# Channel
+def channel_response(rng, taps, channel):
+    powers = np.array([1.0] + [channel.delay_power] * (taps - 1))
+    powers = powers / powers.sum()
+    if channel.fading:
+        gains = np.sqrt(powers / 2)[None, :] * (rng.standard_normal((ANTENNAS, taps))
+                                                + 1j * rng.standard_normal((ANTENNAS, taps)))
+    else:
+        phases = np.exp(2j * np.pi * rng.random((ANTENNAS, taps)))
+        gains = np.sqrt(powers)[None, :] * phases
+    n = np.arange(12)
+    ramp = np.exp(-2j * np.pi * np.outer(np.arange(taps), n) / 12)
+    return gains @ ramp
+
+
+# Transmitted PRB-slot of one user
+def f1_prb_slot(user, u, cell_id, ns):
+    out = np.zeros((SYMBOLS, 12), dtype=complex)
+    s = 1j if user.s_odd else 1.0
+    d0 = f1_symbol(user)
+    cover = [[1, 1, 1, 1], [1, -1, 1, -1], [1, -1, -1, 1]][user.noc]
+    for m, l in enumerate(F1_DATA_SYMBOLS):
+        out[l] = s * cover[m] * d0 * shifted_sequence(u, cell_id, ns, l, user.ncs)
+    for m, l in enumerate(F1_DMRS_SYMBOLS):
+        out[l] = np.exp(2j * np.pi * user.noc * m / 3) * shifted_sequence(u, cell_id, ns, l, user.ncs)
+    return out
+
+
+def f2_prb_slot(user, parity, u, cell_id, ns):
+    out = np.zeros((SYMBOLS, 12), dtype=complex)
+    ncs = user.ncs[parity]
+    for i, l in enumerate(F2_DATA_SYMBOLS):
+        out[l] = f2_symbols(user, parity)[i] * shifted_sequence(u, cell_id, ns, l, ncs)
+    for l in F2_DMRS_SYMBOLS:
+        out[l] = shifted_sequence(u, cell_id, ns, l, ncs)
+    return out
+
+
+# Received slot grid
+def slot_grid_float(ns, cfg, f1_users, f2_users, rng, channel):
+    u = cfg.group[ns]
+    parity = ns & 1
+    grid = np.zeros((ANTENNAS, SYMBOLS, SUBCARRIERS), dtype=complex)
+    for user in f1_users:
+        if user.dtx:
+            continue
+        h = channel_response(rng, user.taps, channel)
+        signal = f1_prb_slot(user, u, cfg.cell_id, ns)
+        cols = slice(12 * user.prb, 12 * user.prb + 12)
+        grid[:, :, cols] += channel.level * h[:, None, :] * signal[None, :, :]
+    for user in f2_users:
+        if user.dtx:
+            continue
+        h = channel_response(rng, user.taps, channel)
+        signal = f2_prb_slot(user, parity, u, cfg.cell_id, ns)
+        prb = user.prb[parity]
+        cols = slice(12 * prb, 12 * prb + 12)
+        grid[:, :, cols] += channel.level * h[:, None, :] * signal[None, :, :]
+    sigma = channel.level / np.sqrt(2 * 10 ** (channel.snr_db / 10))
+    grid += sigma * (rng.standard_normal(grid.shape) + 1j * rng.standard_normal(grid.shape))
+    return grid
+
+
+def quantize(grid):
+    values = np.stack([np.round(grid.real), np.round(grid.imag)]).astype(np.int64)
+    if np.any(np.abs(values) > 32767):
+        raise ValueError('RE level exceeds 16 bits')
+    return values
+
+
+def slot_grid(ns, cfg, f1_users, f2_users, rng, channel):
+    return quantize(slot_grid_float(ns, cfg, f1_users, f2_users, rng, channel))
+
+
+# RE file lines
+def re_lines(ns, grid):
+    lines = []
+    for l in range(SYMBOLS):
+        for sc in range(SUBCARRIERS):
+            word = 0
+            for ant in range(ANTENNAS):
+                i = int(grid[0, ant, l, sc]) & 0xFFFF
+                q = int(grid[1, ant, l, sc]) & 0xFFFF
+                word |= ((i << 16) | q) << (32 * ant)
+            lines.append(f'{ns} {l} {sc} {word:032x}')
+    return lines
+
+
+# Slot plan
+@dataclass
+class SlotPlan:
+    f1_users: list = field(default_factory=list)
+    f2_users: list = field(default_factory=list)
+    entries: list = field(default_factory=list)
+
+    def add_f1(self, user, kind=None, tag=0, expect=True):
+        kind = user.kind if kind is None else kind
+        word = descriptor_word(kind=kind, s_odd=user.s_odd, prb=user.prb, ncs=user.ncs, noc=user.noc, tag=tag)
+        truth = None
+        if expect:
+            truth = (0, 0, 0)
+            if not user.dtx:
+                truth = (1, user.bits[0] if kind in (1, 2) else 0, user.bits[1] if kind == 2 else 0)
+        self.entries.append((word, truth))
+
+    def add_f2(self, user, parity, tag=0):
+        word = descriptor_word(fmt2=1, prb=user.prb[parity], ncs=user.ncs[parity], a_bits=user.a_bits, tag=tag)
+        truth = None
+        if parity == 1:
+            truth = (0, None) if user.dtx else (1, user.info)
+        self.entries.append((word, truth))
+
+    def add_word(self, word, truth=None):
+        self.entries.append((word, truth))
+
+    keep_order: bool = False
+
+    def ordered(self):
+        if self.keep_order:
+            return list(self.entries)
+        return sorted(self.entries, key=lambda entry: (entry[0] >> 24) & 7)
+
+    def words(self):
+        words = [word for word, _ in self.ordered()]
+        if words and len(words) < 128:
+            words[-1] |= 1 << 31
+        return words
+
+    def truths(self):
+        return {index: truth for index, (_, truth) in enumerate(self.ordered())}
