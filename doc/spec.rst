@@ -15,9 +15,9 @@ grid. The correlator lanes then transform each PRB-symbol before they
 correlate it, and each accumulation completes in local registers before its
 result is written to memory.
 
-The ports, words and protocols are given in the interface specification
-(``doc/interface.rst``). This document gives the function, bit-exact, and the
-plan that implements it.
+The ports, words and protocols are given in the interface specification.
+This document gives the function, bit-exact, and the plan that implements
+it.
 
 Data flow
 ---------
