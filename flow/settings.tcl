@@ -1,0 +1,59 @@
+# Layout settings
+
+# Design
+set design pucch_detector
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set wire_rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# Cells kept out of every repair
+set dont_use_cells {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
+
+# Floorplan
+set core_utilization 0.56
+set core_aspect 1.5
+# Size the core for revision B's cells too: 0.997 mm2 synthesized, plus scan, tree, repair and B's hold cells
+set cell_area_um2 1350000
+set core_margin_x_um 10.08
+set core_margin_y_um 11.34
+set site CoreSite
+set site_width_um 0.48
+set row_height_um 3.78
+set macro_gap_um 20.0
+set spine_west_um 420.0
+set macro_halo_um 4.0
+set pin_screen_depth_um 30.0
+set pin_screen_density 40
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_corner_clearance_um 20.0
+
+# Routing layers
+set signal_layer_bottom Metal2
+set signal_layer_top Metal5
+
+# Power grid
+set rail_width_um 0.44
+set strap_h_layer Metal5
+set strap_h_width_um 2.2
+set strap_h_pitch_um 37.8
+set strap_h_offset_um 18.9
+set strap_v_layer TopMetal1
+set strap_v_width_um 5.0
+set strap_v_pitch_um 75.6
+set strap_v_offset_um 37.8
+
+# Scan
+set scan_chain_count 8
+set scan_ring_chain 7
+set scan_core_clock clk_core
+set scan_ring_clock ring_clk
+set scan_enable_port scan_en
+
+# Global placement
+set place_density 0.60
