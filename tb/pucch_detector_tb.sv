@@ -154,6 +154,8 @@ module pucch_detector_tb;
   string schedule_lines[$];
   int schedule_numbers[$];
   bit schedule_done[$];
+  int reset_desc_position = -1;
+  int position_after_reset;
   string words[$];
 
   // Report an error
@@ -662,21 +664,21 @@ module pucch_detector_tb;
     @(negedge clk_core);
   endtask
 
-  // Move the next descriptor write to the core reset release
+  // Find the descriptor write to move to the core reset release
   // Ring and expect commands between the reset and the write do not touch the descriptor port, so the write may run first.
-  task automatic start_desc_after_reset(int position);
+  function automatic int desc_after_reset(int position);
     for (int i = position + 1; i < schedule_lines.size(); i++) begin
       if (schedule_done[i]) continue;
       split_line(schedule_lines[i]);
       if (words[0] == "desc") begin
         if (i > position + 1) note($sformatf("line %0d runs first so that its first word is offered in the first cycle after the release", schedule_numbers[i]));
-        run_command(i);
-        return;
+        return i;
       end
       if (words[0] != "ring" && words[0] != "apply" && words[0] != "apply_nowait" && words[0] != "expect" &&
-          words[0] != "expect_dropped" && words[0] != "mark_latency") return;
+          words[0] != "expect_dropped" && words[0] != "mark_latency") return -1;
     end
-  endtask
+    return -1;
+  endfunction
 
   // Run one schedule command
   task automatic run_command(int position);
@@ -737,7 +739,7 @@ module pucch_detector_tb;
         assert_core_reset();
         repeat (first - 1) @(posedge clk_core);
         release_core_reset();
-        start_desc_after_reset(position);
+        reset_desc_position = desc_after_reset(position);
       end
       "reset_ring": begin
         wait_ring_probe();
@@ -824,6 +826,11 @@ module pucch_detector_tb;
     // Replay the schedule
     foreach (schedule_lines[i]) begin
       if (!schedule_done[i]) run_command(i);
+      if (reset_desc_position >= 0) begin
+        position_after_reset = reset_desc_position;
+        reset_desc_position = -1;
+        run_command(position_after_reset);
+      end
     end
 
     // Collect the remaining results

@@ -1,0 +1,42 @@
+# PUCCH detector, revision A
+include = "signoff/pucch_detector.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/synth/pucch_detector.v"
+def = "build/flow/final/final.def"
+gds = "build/flow/final/final.gds"
+
+# Memories
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched in layout
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped after the floorplan and the eight chains are stitched by placement"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through its own synchronizer"
