@@ -46,14 +46,19 @@ module corr_lane (
 );
 
   // A job reads its 84 REs in cycles J to J + 83. Tap k of symbol l reaches the
-  // despreading rings in cycle J + 12 l + 25 + k. A format 1 drain writes user i
-  // in cycle J + 112 + i; format 2 writes user i of symbol l in J + 12 l + 40 + i.
+  // despreading rings in cycle J + 12 l + 26 + k. A format 1 drain writes user i
+  // in cycle J + 115 + i; format 2 writes user i of symbol l in J + 12 l + 43 + i.
 
-  localparam int FRONT_DEPTH = 7;
-  localparam int BACK_DEPTH = 5;
+  localparam int FRONT_DEPTH = 8;
+  localparam int BACK_DEPTH = 7;
   localparam int F2_WAIT = 71;
 
   logic        lane_clk;
+  logic [4:0]  slot_group;
+  logic [27:0] slot_shifts;
+  logic [2:0]  in_shift;
+  logic [2:0]  f1_shift;
+  logic [2:0]  f2_shift;
   logic        job_accept;
   logic        read_active;
   logic        read_last;
@@ -113,6 +118,9 @@ module corr_lane (
   logic        channel_active;
   logic [3:0]  channel_step;
   logic        channel_record;
+  logic [1:0]  channel_length;
+  logic [1:0]  channel_load;
+  logic        data_load;
   logic        value_enable;
   logic [1:0]  value_field;
   logic        final_enable;
@@ -157,6 +165,15 @@ module corr_lane (
     .test_mode (test_mode),
     .gated_clk (lane_clk)
   );
+
+  // Hold the slot constants
+  always_ff @(posedge lane_clk) begin
+    slot_group <= cfg_u;
+    slot_shifts <= cfg_ncs;
+    in_shift <= cfg_in_shift;
+    f1_shift <= cfg_f1_shift;
+    f2_shift <= cfg_f2_shift;
+  end
 
   // Accept a job
   assign read_last = read_symbol == 3'd6 && read_index == 4'd11;
@@ -253,9 +270,9 @@ module corr_lane (
     .clk           (lane_clk),
     .symbol        (read_symbol),
     .index         (read_index),
-    .group         (cfg_u),
-    .cyclic_shifts (cfg_ncs),
-    .in_shift      (cfg_in_shift),
+    .group         (slot_group),
+    .cyclic_shifts (slot_shifts),
+    .in_shift      (in_shift),
     .sample        (bank_rdata),
     .out_re        (rotated_re),
     .out_im        (rotated_im)
@@ -290,7 +307,7 @@ module corr_lane (
     end
   end
 
-  assign symbol_end = front_valid[7] && front_index[7] == 4'd11;
+  assign symbol_end = front_valid[8] && front_index[8] == 4'd11;
 
   // Step through the taps of a finished symbol
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -324,8 +341,8 @@ module corr_lane (
 
   always_ff @(posedge lane_clk) begin
     if (symbol_end) begin
-      readout_symbol <= front_symbol[7];
-      readout_record <= front_record[7];
+      readout_symbol <= front_symbol[8];
+      readout_record <= front_record[8];
     end
     combine_step <= readout_step;
     combine_symbol <= readout_symbol;
@@ -350,7 +367,6 @@ module corr_lane (
     .index        (front_index[6]),
     .symbol_end   (symbol_end),
     .read_step    (readout_step),
-    .combine_step (combine_step),
     .tap_re       (tap_re),
     .tap_im       (tap_im)
   );
@@ -406,10 +422,11 @@ module corr_lane (
   assign data_step = (back_symbol[2] >= 3'd5) ? 2'(back_symbol[2] - 3'd3) : back_symbol[2][1:0];
   assign dmrs_enable = stage2_f1 && back_symbol[2] >= 3'd2 && back_symbol[2] <= 3'd4;
   assign dmrs_step = 2'(back_symbol[2] - 3'd2);
-  assign value_enable = back_valid[3] && record_f2[back_record[3]];
-  assign value_field = (back_symbol[3] == 3'd6) ? 2'd2 : {1'b0, back_symbol[3][0]};
   assign final_enable = stage3_f1 && back_symbol[3] == 3'd6;
-  assign noise_enable = back_valid[5] && !record_f2[back_record[5]] && back_symbol[5] == 3'd6;
+  assign value_enable = back_valid[5] && record_f2[back_record[5]];
+  assign value_field = (back_symbol[5] == 3'd6) ? 2'd2 : {1'b0, back_symbol[5][0]};
+  assign data_load = back_valid[5] && !record_f2[back_record[5]] && back_symbol[5] == 3'd6;
+  assign noise_enable = back_valid[7] && !record_f2[back_record[7]] && back_symbol[7] == 3'd6;
 
   // Read out the channel windows after the last DMRS symbol
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -417,15 +434,28 @@ module corr_lane (
       channel_active <= 1'b0;
       channel_step <= '0;
       channel_record <= 1'b0;
+      channel_length <= '0;
     end else if (flush) begin
       channel_active <= 1'b0;
     end else if (dmrs_enable && back_symbol[2] == 3'd4 && back_tap[2] == 4'd11) begin
       channel_active <= 1'b1;
       channel_step <= '0;
       channel_record <= back_record[2];
+      channel_length <= record_wlen[back_record[2]];
     end else if (channel_active) begin
       channel_active <= channel_step != 4'd11;
       channel_step <= channel_step + 4'd1;
+    end
+  end
+
+  // Delay the channel load past the window sum and scaling registers
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel_load <= '0;
+    end else if (flush) begin
+      channel_load <= '0;
+    end else begin
+      channel_load <= {channel_load[0], channel_active};
     end
   end
 
@@ -441,14 +471,14 @@ module corr_lane (
     .dmrs_enable    (dmrs_enable),
     .dmrs_step      (dmrs_step),
     .readout_enable (channel_active),
-    .readout_length (record_wlen[channel_record]),
+    .readout_length (channel_length),
     .value_enable   (value_enable),
     .value_field    (value_field),
     .final_enable   (final_enable),
     .noise_enable   (noise_enable),
-    .noise_first    (back_tap[5] == 4'd0),
-    .f1_shift       (cfg_f1_shift),
-    .f2_shift       (cfg_f2_shift),
+    .noise_first    (back_tap[7] == 4'd0),
+    .f1_shift       (f1_shift),
+    .f2_shift       (f2_shift),
     .read_position  (data_position),
     .read_field     ((pick_symbol == 3'd6) ? 2'd2 : {1'b0, pick_symbol[0]}),
     .scaled         (scaled),
@@ -465,10 +495,10 @@ module corr_lane (
     end else if (flush) begin
       noise_valid <= 1'b0;
     end else begin
-      noise_valid <= noise_enable && back_tap[5] == 4'd11;
-      if (noise_enable && back_tap[5] == 4'd11) begin
-        noise_prb <= record_prb[back_record[5]];
-        noise_ant <= record_ant[back_record[5]];
+      noise_valid <= noise_enable && back_tap[7] == 4'd11;
+      if (noise_enable && back_tap[7] == 4'd11) begin
+        noise_prb <= record_prb[back_record[7]];
+        noise_ant <= record_ant[back_record[7]];
       end
     end
   end
@@ -479,8 +509,8 @@ module corr_lane (
   lane_drain u_drain (
     .clk              (lane_clk),
     .scaled           (scaled),
-    .channel_load     (channel_active),
-    .data_load        (final_enable),
+    .channel_load     (channel_load[1]),
+    .data_load        (data_load),
     .channel_position (channel_position),
     .data_position    (data_position),
     .code             (pick_cover),
@@ -488,8 +518,8 @@ module corr_lane (
   );
 
   // Walk the users of a drain or of a format 2 symbol
-  assign user_start_f1 = final_enable && back_tap[3] == 4'd11;
-  assign user_start_f2 = value_enable && back_tap[3] == 4'd11;
+  assign user_start_f1 = data_load && back_tap[5] == 4'd11;
+  assign user_start_f2 = value_enable && back_tap[5] == 4'd11;
 
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -507,12 +537,12 @@ module corr_lane (
       user_index <= '0;
       user_modulo <= '0;
       user_f2 <= user_start_f2;
-      user_symbol <= back_symbol[3];
-      user_record <= back_record[3];
+      user_symbol <= back_symbol[5];
+      user_record <= back_record[5];
       if (user_start_f2) begin
-        user_slots <= (record_count[back_record[3]] == 6'd0) ? 6'd1 : record_count[back_record[3]];
+        user_slots <= (record_count[back_record[5]] == 6'd0) ? 6'd1 : record_count[back_record[5]];
       end else begin
-        user_slots <= (record_count[back_record[3]] < 6'd2) ? 6'd2 : record_count[back_record[3]];
+        user_slots <= (record_count[back_record[5]] < 6'd2) ? 6'd2 : record_count[back_record[5]];
       end
     end else if (user_active) begin
       user_active <= user_index != user_slots - 6'd1;

@@ -178,14 +178,18 @@ module lane_derotator (
     product_ir <= sample_im * coef_re;
   end
 
-  // Round and saturate to 10 bits
+  // Round
   always_comb begin
     rounding = '0;
     rounding[5'd7 + 5'(in_shift)] = 1'b1;
   end
 
-  assign sum_re = 27'(product_rr) - 27'(product_ii) + rounding;
-  assign sum_im = 27'(product_ri) + 27'(product_ir) + rounding;
+  always_ff @(posedge clk) begin
+    sum_re <= 27'(product_rr) - 27'(product_ii) + rounding;
+    sum_im <= 27'(product_ri) + 27'(product_ir) + rounding;
+  end
+
+  // Shift and saturate to 10 bits
   assign shifted_re = sum_re >>> (5'd8 + 5'(in_shift));
   assign shifted_im = sum_im >>> (5'd8 + 5'(in_shift));
 

@@ -66,6 +66,8 @@ module lane_despread (
   logic [2:0]         value_shift;
   logic signed [11:0] level_re;
   logic signed [11:0] level_im;
+  logic [23:0]        square_re;
+  logic [23:0]        square_im;
   logic [23:0]        power;
   logic [26:0]        noise_sum;
 
@@ -161,8 +163,8 @@ module lane_despread (
         dmrs_next_re[c] = ((dmrs_step == 2'd0) ? 14'sd0 : dmrs_re[0][c]) + 14'(term_re);
         dmrs_next_im[c] = ((dmrs_step == 2'd0) ? 14'sd0 : dmrs_im[0][c]) + 14'(term_im);
       end else if (value_enable && value_field == 2'(c)) begin
-        dmrs_next_re[c] = 14'(value_re);
-        dmrs_next_im[c] = 14'(value_im);
+        dmrs_next_re[c] = 14'(level_re);
+        dmrs_next_im[c] = 14'(level_im);
       end else begin
         dmrs_next_re[c] = dmrs_re[0][c];
         dmrs_next_im[c] = dmrs_im[0][c];
@@ -199,8 +201,11 @@ module lane_despread (
 
     assign window_sum_re = 16'(dmrs_re[0][c]) + ((readout_length >= 2'd2) ? 16'(dmrs_re[11][c]) : 16'sd0) + ((readout_length == 2'd3) ? 16'(dmrs_re[10][c]) : 16'sd0);
     assign window_sum_im = 16'(dmrs_im[0][c]) + ((readout_length >= 2'd2) ? 16'(dmrs_im[11][c]) : 16'sd0) + ((readout_length == 2'd3) ? 16'(dmrs_im[10][c]) : 16'sd0);
-    assign input_re = readout_enable ? window_sum_re : data_re[11][c];
-    assign input_im = readout_enable ? window_sum_im : data_im[11][c];
+
+    always_ff @(posedge clk) begin
+      input_re <= readout_enable ? window_sum_re : data_re[11][c];
+      input_im <= readout_enable ? window_sum_im : data_im[11][c];
+    end
 
     lane_scale #(.WIDTH(16)) u_scale_re (
       .value  (input_re),
@@ -214,13 +219,17 @@ module lane_despread (
       .scaled (out_im)
     );
 
-    assign scaled[24 * c +: 24] = {out_re, out_im};
+    always_ff @(posedge clk) begin
+      scaled[24 * c +: 24] <= {out_re, out_im};
+    end
   end
 
   // Scale format 2 values, or the noise code of the last data symbol
-  assign value_in_re = final_enable ? noise_re[11] : window3_re;
-  assign value_in_im = final_enable ? noise_im[11] : window3_im;
-  assign value_shift = final_enable ? f1_shift : f2_shift;
+  always_ff @(posedge clk) begin
+    value_in_re <= final_enable ? noise_re[11] : window3_re;
+    value_in_im <= final_enable ? noise_im[11] : window3_im;
+    value_shift <= final_enable ? f1_shift : f2_shift;
+  end
 
   lane_scale #(.WIDTH(14)) u_value_re (
     .value  (value_in_re),
@@ -237,11 +246,16 @@ module lane_despread (
   // Read a format 2 value
   assign read_value = {dmrs_re[read_position][read_field][11:0], dmrs_im[read_position][read_field][11:0]};
 
-  // Sum the noise power
   always_ff @(posedge clk) begin
     level_re <= value_re;
     level_im <= value_im;
-    power <= 24'(level_re) * 24'(level_re) + 24'(level_im) * 24'(level_im);
+  end
+
+  // Sum the noise power
+  always_ff @(posedge clk) begin
+    square_re <= 24'(level_re) * 24'(level_re);
+    square_im <= 24'(level_im) * 24'(level_im);
+    power <= square_re + square_im;
     if (noise_enable) begin
       noise_sum <= (noise_first ? 27'd0 : noise_sum) + 27'(power);
     end

@@ -8,7 +8,6 @@ module lane_dft12 (
   input  logic [3:0]         index,
   input  logic               symbol_end,
   input  logic [3:0]         read_step,
-  input  logic [3:0]         combine_step,
   output logic signed [11:0] tap_re,
   output logic signed [11:0] tap_im
 );
@@ -29,6 +28,10 @@ module lane_dft12 (
   logic signed [19:0] next_re [3];
   logic signed [19:0] next_im [3];
   logic [3:0]         angle [3];
+  logic [1:0]         part [3];
+  logic [1:0]         quarter [3];
+  logic               first;
+  logic               restart;
   logic signed [19:0] held_re [3][4];
   logic signed [19:0] held_im [3][4];
   logic               held_clk;
@@ -39,7 +42,6 @@ module lane_dft12 (
   logic signed [20:0] odd_re;
   logic signed [20:0] odd_im;
   logic [1:0]         combine_quarter;
-  logic [3:0]         combine_tap;
   logic signed [20:0] total_re;
   logic signed [20:0] total_im;
   logic signed [12:0] high_re;
@@ -66,10 +68,17 @@ module lane_dft12 (
   assign angle[1] = index;
   assign angle[2] = (index >= 4'd6) ? 4'((index << 1) - 5'd12) : 4'(index << 1);
 
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 3; g++) begin
+      part[g] <= 2'(angle[g] % 4'd3);
+      quarter[g] <= 2'(angle[g] / 4'd3);
+    end
+    first <= index == 4'd0;
+    restart <= index < 4'd4;
+  end
+
   // Accumulate the group sums
   for (genvar g = 0; g < 3; g++) begin : g_group
-    logic [1:0]         part;
-    logic [1:0]         quarter;
     logic signed [17:0] pick_re;
     logic signed [17:0] pick_im;
     logic signed [19:0] add_re;
@@ -79,36 +88,33 @@ module lane_dft12 (
     logic signed [19:0] start_re;
     logic signed [19:0] start_im;
 
-    assign part = 2'(angle[g] % 4'd3);
-    assign quarter = 2'(angle[g] / 4'd3);
-
     always_comb begin
-      case (part)
+      case (part[g])
         2'd0: begin
-          pick_re = quarter[0] ? base_im[0] : base_re[0];
-          pick_im = quarter[0] ? base_re[0] : base_im[0];
+          pick_re = quarter[g][0] ? base_im[0] : base_re[0];
+          pick_im = quarter[g][0] ? base_re[0] : base_im[0];
         end
         2'd1: begin
-          pick_re = quarter[0] ? base_im[1] : base_re[1];
-          pick_im = quarter[0] ? base_re[1] : base_im[1];
+          pick_re = quarter[g][0] ? base_im[1] : base_re[1];
+          pick_im = quarter[g][0] ? base_re[1] : base_im[1];
         end
         default: begin
-          pick_re = quarter[0] ? base_im[2] : base_re[2];
-          pick_im = quarter[0] ? base_re[2] : base_im[2];
+          pick_re = quarter[g][0] ? base_im[2] : base_re[2];
+          pick_im = quarter[g][0] ? base_re[2] : base_im[2];
         end
       endcase
     end
 
-    assign negate_re = quarter[1];
-    assign negate_im = quarter[1] ^ quarter[0];
+    assign negate_re = quarter[g][1];
+    assign negate_im = quarter[g][1] ^ quarter[g][0];
     assign add_re = 20'(pick_re) ^ {20{negate_re}};
     assign add_im = 20'(pick_im) ^ {20{negate_im}};
 
     // Start each sum at the first sample of its residue; add the rounding half once
     always_comb begin
-      if (index < 4'd4) begin
-        start_re = (index == 4'd0) ? 20'sd128 : 20'sd0;
-        start_im = (index == 4'd0) ? 20'sd128 : 20'sd0;
+      if (restart) begin
+        start_re = first ? 20'sd128 : 20'sd0;
+        start_im = first ? 20'sd128 : 20'sd0;
       end else begin
         start_re = sum_re[g][0];
         start_im = sum_im[g][0];
@@ -150,6 +156,7 @@ module lane_dft12 (
 
   // Combine residues 0 and 2, 1 and 3
   always_ff @(posedge clk) begin
+    combine_quarter <= 2'(read_tap / 4'd3);
     if ((read_tap / 4'd3) == 4'd1 || (read_tap / 4'd3) == 4'd3) begin
       even_re <= 21'(held_re[read_group][0]) - 21'(held_re[read_group][2]);
       even_im <= 21'(held_im[read_group][0]) - 21'(held_im[read_group][2]);
@@ -164,9 +171,6 @@ module lane_dft12 (
   end
 
   // Finish the four-point transform and scale to 12 bits
-  assign combine_tap = (combine_step >= 4'd2) ? combine_step - 4'd2 : combine_step + 4'd10;
-  assign combine_quarter = 2'(combine_tap / 4'd3);
-
   always_comb begin
     case (combine_quarter)
       2'd0: begin

@@ -19,6 +19,12 @@ module reset_sync (
   end
 
   // Bypass for scan
-  assign rst_out_n = test_mode ? rst_in_n : stages[1];
+  // The mux is a kit cell so that synthesis cannot merge the raw reset into the logic behind it.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stages[1]),
+    .A1 (rst_in_n),
+    .S  (test_mode),
+    .X  (rst_out_n)
+  );
 
 endmodule
