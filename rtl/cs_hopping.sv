@@ -72,10 +72,15 @@ module cs_hopping (
       if (steps != 9'd0) begin
         steps <= steps - 9'd1;
       end else begin
-        if (parity) begin
-          ncs_odd[4 * symbol +: 4] <= ncs_value;
-        end else begin
-          ncs_even[4 * symbol +: 4] <= ncs_value;
+        // Write the symbol's field by a constant index, which every reader of the RTL builds alike
+        for (int position = 0; position < 7; position++) begin
+          if (symbol == 3'(position)) begin
+            if (parity) begin
+              ncs_odd[4 * position +: 4] <= ncs_value;
+            end else begin
+              ncs_even[4 * position +: 4] <= ncs_value;
+            end
+          end
         end
         symbol <= symbol + 3'd1;
         if (symbol == 3'd6) begin

@@ -634,7 +634,7 @@ module mrc_detect #(
 
     if (sum_valid && (decode_state != DECODE_IDLE)) begin
       soft_count <= soft_count + 4'd1;
-      soft_bits[16*soft_count +: 16] <= {soft_q, soft_i};
+      soft_bits <= {soft_q, soft_i, soft_bits[159:16]};
       if ((soft_count == 4'd0) || (soft_count == 4'd5)) begin
         energy_f2 <= energy_f2 + 29'(sum_energy);
       end
