@@ -11,14 +11,27 @@ NETLIST ?= $(SYNTH_NETLIST)
 FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
 PLACED := $(BUILD)/place/place.odb
 IMAGE_FILE := $(BUILD)/images/placed.png
+CLOCKED := $(BUILD)/cts/cts.odb
+REPAIRED := $(BUILD)/repair/repair.odb
+ROUTED := $(BUILD)/route/route.odb
+FINAL := $(BUILD)/final/final.def
+GDS_FILE := $(BUILD)/final/final.gds
+ROUTED_IMAGE := $(BUILD)/images/routed.png
 
-.PHONY: all synth floorplan place image check-floorplan FORCE
+.PHONY: all synth floorplan place image check-floorplan cts repair route finish gds routed-image layout FORCE
 all: place image check-floorplan
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(FLOORPLAN)
 place: $(PLACED)
 image: $(IMAGE_FILE)
+cts: $(CLOCKED)
+repair: $(REPAIRED)
+route: $(ROUTED)
+finish: $(FINAL)
+gds: $(GDS_FILE)
+routed-image: $(ROUTED_IMAGE)
+layout: gds routed-image
 
 # Refresh a stage's stamp only when the content of its inputs or its command changes
 define stamp
@@ -74,3 +87,127 @@ $(IMAGE_FILE): $(STAMPS)/image.sha
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl
+
+# Clock tree
+$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/cts.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT) $(CTS_OPTIONS))
+
+$(CLOCKED): $(STAMPS)/cts.sha
+	@mkdir -p $(@D) $(LOGS)
+	FLOW_IN=$(PLACED) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(@D) FLOW_CTS_OPTIONS='$(CTS_OPTIONS)' \
+		$(PNR_LAYOUT) -log $(LOGS)/cts.log flow/cts.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/cts.log; exit 1; }
+	@grep -E '^cts:|^Design area' $(LOGS)/cts.log
+
+# Setup and hold repair at both corners
+$(STAMPS)/repair.sha: $(CLOCKED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/repair.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT))
+
+$(REPAIRED): $(STAMPS)/repair.sha
+	@mkdir -p $(@D) $(LOGS)
+	FLOW_IN=$(CLOCKED) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(@D) \
+		$(PNR_LAYOUT) -log $(LOGS)/repair.log flow/repair.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/repair.log; exit 1; }
+	@grep -E '^repair:|^Design area' $(LOGS)/repair.log
+
+# Global and detailed routing
+$(STAMPS)/route.sha: $(REPAIRED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/route.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT))
+
+$(ROUTED): $(STAMPS)/route.sha
+	@mkdir -p $(@D) $(LOGS)
+	FLOW_IN=$(REPAIRED) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(@D) \
+		$(PNR_LAYOUT) -log $(LOGS)/route.log flow/route.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/route.log; exit 1; }
+	@grep -E '^route:|^Design area' $(LOGS)/route.log
+
+# Fill, final views and routed timing
+$(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/finish.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT))
+
+$(FINAL): $(STAMPS)/finish.sha
+	@mkdir -p $(@D) $(LOGS)
+	FLOW_IN=$(ROUTED) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(@D) \
+		$(PNR_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
+	@grep -E '^finish:|^Design area' $(LOGS)/finish.log
+
+# GDS of the final layout with the kit's cell and SRAM layouts
+$(STAMPS)/gds.sha: $(FINAL) flow/gds.py FORCE
+	$(call stamp,$(GDS_MERGE))
+
+$(GDS_FILE): $(STAMPS)/gds.sha
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	$(GDS_MERGE) flow/gds.py --def $(FINAL) --top pucch_detector --out $@ \
+		--masters RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+	@test -s $@ || { echo "gds: $@ not written"; exit 1; }
+	@tail -1 $(LOGS)/gds.log
+
+# Picture of the routed layout
+$(STAMPS)/routed-image.sha: $(FINAL) flow/settings.tcl flow/image.tcl FORCE
+	$(call stamp,$(IMAGE))
+
+$(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
+	@mkdir -p $(@D) $(LOGS)
+	@rm -f $@
+	FLOW_DEF=$(FINAL) FLOW_IMAGE=$@ FLOW_ROUTED=1 \
+		$(IMAGE) -log $(LOGS)/routed-image.log flow/image.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/routed-image.log; exit 1; }
+	@test -s $@ || { tail -5 $(LOGS)/routed-image.log; echo "routed-image: $@ not written"; exit 1; }
+	@echo "routed-image: $@"
+
+# Netlist checks, which take the netlist as it stands and never run the flow
+CHECKS := build/checks
+CHECK_NETLIST ?= build/flow/final/final.v
+PLACED_NETLIST := $(CHECKS)/place.v
+SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
+SYNTH_STAGES := $(BUILD)/synth/stages
+EQUIVALENCE_DIR = $(realpath build)/checks/equivalence
+EQUIVALENCE_RTL_DIR ?= rtl
+EQUIVALENCE_RTL = $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv $(filter-out $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv,$(sort $(wildcard $(EQUIVALENCE_RTL_DIR)/*.sv)))
+.PHONY: placed-netlist scan-flush scan-flush-broken four-state four-state-broken equivalence equivalence-broken
+
+# Netlist of the placed and stitched design as it stands, without running the flow
+placed-netlist:
+	@test -f $(PLACED) || { echo "placed-netlist: FAIL, $(PLACED) is missing"; exit 1; }
+	@mkdir -p $(CHECKS)/logs
+	FLOW_DB=$(PLACED) FLOW_NETLIST=$(PLACED_NETLIST) \
+		$(PNR) -log $(CHECKS)/logs/netlist.log flow/netlist.tcl > /dev/null 2>&1 || { tail -20 $(CHECKS)/logs/netlist.log; exit 1; }
+	@grep -E '^netlist:' $(CHECKS)/logs/netlist.log
+
+# Scan flush in shift mode
+scan-flush:
+	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --expect $(SCAN_REPORT) \
+		--out $(CHECKS)/scan_flush --simulator '$(SIM_GATES)'
+
+# The scan flush must fail with chain 3 cut
+scan-flush-broken:
+	@if python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --break 3 \
+		--out $(CHECKS)/scan_flush_broken --simulator '$(SIM_GATES)'; then \
+		echo "scan-flush-broken: FAIL, the cut chain went unnoticed"; exit 1; fi
+	@grep -q 'chain 3 FAIL' $(CHECKS)/scan_flush_broken/simulation.log || { echo "scan-flush-broken: FAIL, chain 3 not named"; exit 1; }
+	@echo "scan-flush-broken: PASS, the scan flush fails on the cut chain 3"
+
+# Reset from unknown state
+four-state:
+	python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/four_state --simulator '$(SIM_GATES)'
+
+# The reset check must fail with the reset of res_valid tied off
+four-state-broken:
+	@if python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --break res_valid \
+		--out $(CHECKS)/four_state_broken --simulator '$(SIM_GATES)'; then \
+		echo "four-state-broken: FAIL, the missing reset went unnoticed"; exit 1; fi
+	@grep -q 'res_valid is x' $(CHECKS)/four_state_broken/simulation.log || { echo "four-state-broken: FAIL, res_valid not named"; exit 1; }
+	@echo "four-state-broken: PASS, the reset check fails without the reset of res_valid"
+
+# Equivalence with the RTL, scan held off
+equivalence:
+	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/$(basename $(notdir $(CHECK_NETLIST))),)
+
+# The equivalence check must fail with the reset of res_valid tied off
+equivalence-broken:
+	@if $(MAKE) --no-print-directory equivalence-run-broken; then \
+		echo "equivalence-broken: FAIL, the missing reset went unnoticed"; exit 1; fi
+	@test "$$(cat $(EQUIVALENCE_DIR)/broken/status 2>/dev/null)" = 1 || { echo "equivalence-broken: FAIL, no answer of not equivalent"; exit 1; }
+	@echo "equivalence-broken: PASS, the equivalence check fails without the reset of res_valid"
+
+.PHONY: equivalence-run-broken
+equivalence-run-broken:
+	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/broken,--tie-reset res_valid)

@@ -1,4 +1,4 @@
-# Picture of the placed layout
+# Picture of the placed or routed layout
 
 source [file dirname [file normalize [info script]]]/settings.tcl
 read_lef $tech_lef
@@ -8,6 +8,14 @@ foreach master $sram_masters {
 }
 read_def $::env(FLOW_DEF)
 
+# Show a routed layout's cells, macros and clock wires: hide the supply straps, fillers and data wires
+set display {}
+if {[info exists ::env(FLOW_ROUTED)]} {
+    foreach control {Nets/Power Nets/Ground Nets/Signal Nets/Reset Nets/Scan "Instances/Physical/Fill cell"} {
+        lappend display -display_option [list $control false]
+    }
+}
+
 # Draw the whole die, a micron to the pixel
 file mkdir [file dirname $::env(FLOW_IMAGE)]
-save_image -resolution 1.0 $::env(FLOW_IMAGE)
+save_image -resolution 1.0 {*}$display $::env(FLOW_IMAGE)

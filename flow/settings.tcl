@@ -3,11 +3,15 @@
 # Design
 set design pucch_detector
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# Take the technology and cell views that sign-off reads, whose via rules the layout must name
+set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+set tech_lef $platform_lef/sg13g2_tech.lef
+set cell_lef $platform_lef/sg13g2_stdcell.lef
 set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set wire_rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 # Cells kept out of every repair
 set dont_use_cells {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sdfbbp_1 sg13g2_ebufn_* sg13g2_einvn_* sg13g2_dfrbp_2}
@@ -15,8 +19,8 @@ set dont_use_cells {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
 # Floorplan
 set core_utilization 0.56
 set core_aspect 1.5
-# Size the core for revision B's cells too: 0.997 mm2 synthesized, plus scan, tree, repair and B's hold cells
-set cell_area_um2 1350000
+# Size the core for revision B: 1.248 mm2 placed, plus tree, repair, SRAM hold cells and B's hold cells
+set cell_area_um2 1420000
 set core_margin_x_um 10.08
 set core_margin_y_um 11.34
 set site CoreSite
@@ -57,3 +61,21 @@ set scan_enable_port scan_en
 
 # Global placement
 set place_density 0.60
+
+# Clock tree
+set cts_cluster_size 8
+set sram_clock_lead_ns 0.35
+
+# Timing repair
+set setup_margin_ns 0.05
+set hold_margin_ns 0.05
+# Revision B adds 20 ps of hold uncertainty, so SRAM inputs keep 60 ps on top of the margin
+set sram_hold_reserve_ns 0.06
+
+# Global routing
+set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set route_slew_margin_pct 40
+
+# Detailed routing and fill
+set antenna_diode sg13g2_antennanp
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

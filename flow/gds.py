@@ -1,0 +1,63 @@
+# GDS merge
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--def", dest="def_file", required=True)
+parser.add_argument("--top", required=True)
+parser.add_argument("--masters", nargs="+", required=True)
+parser.add_argument("--out", required=True)
+args = parser.parse_args()
+
+kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
+cell_lef_dir = os.path.join(os.environ["FLOW_HOME"], "platforms/ihp-sg13g2/lef")
+sram_dir = os.path.join(kit, "libs.ref/sg13g2_sram")
+lef_files = [os.path.join(cell_lef_dir, "sg13g2_tech.lef"), os.path.join(cell_lef_dir, "sg13g2_stdcell.lef")]
+lef_files += [os.path.join(sram_dir, "lef", master + ".lef") for master in args.masters]
+gds_files = [os.path.join(kit, "libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds")]
+gds_files += [os.path.join(sram_dir, "gds", master + ".gds") for master in args.masters]
+
+# Read the DEF with the kit's layer map, pins on their pin datatype with labels
+options = db.LoadLayoutOptions()
+config = options.lefdef_config
+config.map_file = os.path.join(kit, "libs.tech/klayout/tech/sg13g2.map")
+config.lef_files = lef_files
+config.read_lef_with_def = False
+config.produce_pins = True
+config.produce_labels = True
+config.produce_lef_pins = True
+options.lefdef_config = config
+layout = db.Layout()
+print(f"gds: reading {args.def_file}", flush=True)
+layout.read(args.def_file, options)
+top = layout.cell(args.top)
+if top is None:
+    sys.exit(f"gds: no cell {args.top} in {args.def_file}")
+
+# Empty the cells that stand for kit cells, then read the kit's layouts into them
+# Vias and fill made from the DEF keep their shapes.
+kit_cells = set()
+for index in top.each_child_cell():
+    cell = layout.cell(index)
+    if not cell.name.startswith("VIA") and not cell.name.endswith("_DEF_FILL"):
+        kit_cells.add(cell.name)
+        cell.clear()
+for gds in gds_files:
+    print(f"gds: merging {gds}", flush=True)
+    layout.read(gds)
+
+# Check that every placed master has a layout
+empty = sorted(name for name in kit_cells if layout.cell(name).is_empty())
+if empty:
+    sys.exit(f"gds: no layout for {', '.join(empty)}")
+
+# Write the top cell and what it holds
+result = db.Layout()
+result.dbu = layout.dbu
+result.create_cell(args.top).copy_tree(top)
+result.write(args.out)
+print(f"gds: wrote {args.out} with {result.cells()} cells", flush=True)
