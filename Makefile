@@ -174,12 +174,12 @@ placed-netlist:
 
 # Scan flush in shift mode
 scan-flush:
-	python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --expect $(SCAN_REPORT) \
+	python3 -B scripts/scan_flush.py --netlist $(CHECK_NETLIST) --expect $(SCAN_REPORT) \
 		--out $(CHECKS)/scan_flush --simulator '$(SIM_GATES)'
 
 # The scan flush must fail with chain 3 cut
 scan-flush-broken:
-	@if python3 scripts/scan_flush.py --netlist $(CHECK_NETLIST) --break 3 \
+	@if python3 -B scripts/scan_flush.py --netlist $(CHECK_NETLIST) --break 3 \
 		--out $(CHECKS)/scan_flush_broken --simulator '$(SIM_GATES)'; then \
 		echo "scan-flush-broken: FAIL, the cut chain went unnoticed"; exit 1; fi
 	@grep -q 'chain 3 FAIL' $(CHECKS)/scan_flush_broken/simulation.log || { echo "scan-flush-broken: FAIL, chain 3 not named"; exit 1; }
@@ -187,11 +187,11 @@ scan-flush-broken:
 
 # Reset from unknown state
 four-state:
-	python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/four_state --simulator '$(SIM_GATES)'
+	python3 -B scripts/four_state.py --netlist $(CHECK_NETLIST) --out $(CHECKS)/four_state --simulator '$(SIM_GATES)'
 
 # The reset check must fail with the reset of res_valid tied off
 four-state-broken:
-	@if python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --break res_valid \
+	@if python3 -B scripts/four_state.py --netlist $(CHECK_NETLIST) --break res_valid \
 		--out $(CHECKS)/four_state_broken --simulator '$(SIM_GATES)'; then \
 		echo "four-state-broken: FAIL, the missing reset went unnoticed"; exit 1; fi
 	@grep -q 'res_valid is x' $(CHECKS)/four_state_broken/simulation.log || { echo "four-state-broken: FAIL, res_valid not named"; exit 1; }
