@@ -80,6 +80,7 @@
       "+case=reset_ring",
       "+case=s_odd",
       "+case=tags",
+      "+case=test_mode",
       "+case=workload"
     ]
   },

@@ -441,6 +441,14 @@ Ring reset alone (``rst_ring_n``)
 In both cases a port accepts its first transfer in the first cycle in which
 its ready or busy signal allows it.
 
+Each reset is released through a two-flop synchronizer on its own clock.
+With ``test_mode`` high the synchronizers are bypassed, so a release reaches
+the logic two clock cycles sooner: ``desc_ready`` rises two ``clk_core``
+cycles earlier after a core reset, and ``ring_busy`` falls two ``ring_clk``
+cycles earlier after a ring reset. ``test_mode`` also holds every clock gate
+open, so the block's results are not defined while it is high. It is meant
+for scan test only.
+
 BIST
 ----
 
@@ -452,7 +460,9 @@ While ``bist_en`` is high, ``bist_sel`` picks one SRAM (0 to 7 the grid banks,
 ``bist_dout`` in cycle c + 4. The ``bist_`` inputs are registered at the
 port, so the SRAM sees the request one cycle after the port. ``bist_dout`` shows 0 for ``bist_sel`` 14 and
 15. With ``bist_wen`` and ``bist_men`` high, bits with ``bist_bm`` set are
-written.
+written. ``bist_dout`` holds the data of the last read until the next one: a
+write without ``bist_ren`` leaves it unchanged, and a write with ``bist_ren``
+returns the word as written.
 
 BIST entry drops the slot in progress and holds ``desc_ready`` and
 ``res_valid`` low. BIST exit acts as a datapath reset: the descriptor pages

@@ -135,7 +135,8 @@ class Case:
                 ok = truth is None or decision == truth
             if not ok:
                 raise ModelError(f'{self.name}: slot {ns} descriptor {key} decided {decision}, sent {truth}')
-            self.checked += 1
+            if truth is not None:
+                self.checked += 1
 
     # Other commands
     def idle(self, cycles):
@@ -155,6 +156,17 @@ class Case:
         self.model.reset_core()
         self.loaded = [None, None]
         self.cycles += cycles + 10
+
+    def test_mode(self, level):
+        self.schedule.append(f'test_mode {level}')
+        self.cycles += 1
+
+    def release_timing(self):
+        self.schedule.append('release_timing')
+        self.model.reset_core()
+        self.model.reset_ring()
+        self.loaded = [None, None]
+        self.cycles += 60
 
     def bist_enter(self):
         self.schedule.append('bist_enter')
@@ -185,8 +197,8 @@ def random_bits(rng):
     return tuple(int(b) for b in rng.integers(0, 2, 2))
 
 
-def f1_users(rng, prb, delta, count=None, dtx=0.2, kinds=(0, 1, 2), s_odd=None, taps=None):
-    positions = [(ncs, noc) for ncs in range(0, 12, delta) for noc in range(3)]
+def f1_users(rng, prb, delta, count=None, dtx=0.2, kinds=(0, 1, 2), s_odd=None, taps=None, offset=0):
+    positions = [(ncs, noc) for ncs in range(offset, 12, delta) for noc in range(3)]
     order = rng.permutation(len(positions))
     if count is not None:
         order = order[:count]
@@ -199,14 +211,14 @@ def f1_users(rng, prb, delta, count=None, dtx=0.2, kinds=(0, 1, 2), s_odd=None, 
     return users
 
 
-def add_f1_users(case, plan, users, total=None):
+def add_f1_users(case, plan, users, total=None, expect=True):
     plan.f1_users += users
     listed = list(users[:total])
     while total is not None and len(listed) < total:
         listed.append(users[len(listed) % len(users)])
     for number, user in enumerate(listed):
         kind = None if number < len(users) else int(case.rng.choice([user.kind, 0, 3]))
-        plan.add_f1(user, kind=kind, tag=case.tag())
+        plan.add_f1(user, kind=kind, tag=case.tag(), expect=expect)
 
 
 def f2_users(rng, prbs, count, a_choices=(13,), dtx=0.0):
@@ -244,13 +256,13 @@ def mixed_subframe(case, delta=1, dtx=0.2, f2_count=12, a_choices=tuple(range(4,
     return subframe_plans(case, f2, sides[0], sides[1])
 
 
-def f1_subframe(case, delta, sizes, dtx=0.2, kinds=(0, 1, 2), s_odd=None):
+def f1_subframe(case, delta, sizes, dtx=0.2, kinds=(0, 1, 2), s_odd=None, offset=0, odd_sizes=None):
     rng = case.rng
     sides = []
-    for _ in range(2):
+    for side_sizes in (sizes, odd_sizes or sizes):
         side = []
-        for prb, total in sizes.items():
-            users = f1_users(rng, prb, delta, dtx=dtx, kinds=kinds, s_odd=s_odd)
+        for prb, total in side_sizes.items():
+            users = f1_users(rng, prb, delta, dtx=dtx, kinds=kinds, s_odd=s_odd, offset=offset)
             side.append((users, total))
         sides.append(side)
     return subframe_plans(case, (), sides[0], sides[1])
@@ -294,15 +306,56 @@ def run_f1_shifts():
         'delta-shift 1, 2 and 3 with the window of that delta-shift. The ring is loaded and',
         'applied with the new delta-shift between the subframes. Users are spaced by the',
         'delta-shift and each has channel taps at delays 0 to W-1. Positions are listed',
-        'more than once to fill the page, the extra listings as kind 0 or 3.',
+        'more than once to fill the page, the extra listings as kind 0 or 3. The odd pages',
+        'hold 116 resources, so the two pages of a subframe differ in length.',
+        'The three subframes use in_shift 3, 5 and 6 with the RE level scaled to match, so',
+        'the derotator rounds at odd and even bit positions. At delta-shift 2 the users sit',
+        'at the odd shifts and at delta-shift 3 at shifts 2, 5, 8 and 11, so the window of',
+        'tap 11 takes in tap 10 of the same symbol.',
+        'A fourth subframe at delta-shift 3, window 3 and in_shift 4 drives the derotator',
+        'output and the taps near the top of their ranges in PRBs 0 to 2. PRB 3 runs at 2.5',
+        'times that level, which saturates the derotator output and the format 1 values and',
+        'takes the taps to about 1,800, so its decisions are not compared with what was',
+        'sent. thr_f1 is 0, so every resource counts as detected, and PRBs 4 and 5 list',
+        'format 1a and 1b resources with cover 0 where nobody transmits. They decide on',
+        'noise alone and are not compared with what was sent either. The expected words of',
+        'all resources still come from the model.',
     ])
     sizes = {0: 36, 1: 36, 2: 36, 3: 20}
-    for number, delta in enumerate((1, 2, 3)):
-        step = replace(cfg, delta_shift=delta)
-        case.comment(f'Delta-shift {delta}, window {step.window}')
+    odd_sizes = {0: 36, 1: 36, 2: 36, 3: 8}
+    steps = ((1, 3, 0.5, 0), (2, 5, 2.0, 1), (3, 6, 4.0, 2))
+    for number, (delta, shift, scale, offset) in enumerate(steps):
+        step = replace(cfg, delta_shift=delta, in_shift=shift)
+        case.channel = Channel(level=320.0 * scale)
+        case.comment(f'Delta-shift {delta}, window {step.window}, in_shift {shift}, RE level scaled by {scale}')
         start(case, step)
-        run_subframe(case, 2 * number, f1_subframe(case, delta, sizes, dtx=0.25))
+        plans = f1_subframe(case, delta, sizes, dtx=0.25, offset=offset, odd_sizes=odd_sizes)
+        run_subframe(case, 2 * number, plans)
+    step = replace(cfg, delta_shift=3, in_shift=4, thr_f1=0)
+    case.channel = Channel(level=1000.0, snr_db=20.0)
+    case.comment('Delta-shift 3 near full scale, PRB 3 saturated, PRBs 4 and 5 empty, thr_f1 0')
+    start(case, step)
+    run_subframe(case, 6, high_level_plans(case))
     return case.finish()
+
+
+def high_level_plans(case):
+    rng = case.rng
+    plans = []
+    for _ in range(2):
+        plan = SlotPlan()
+        for prb in range(4):
+            users = f1_users(rng, prb, 3, dtx=0.0, offset=2)
+            if prb == 3:
+                for user in users:
+                    user.gain = 2.5
+            add_f1_users(case, plan, users, expect=prb != 3)
+        for prb in (4, 5):
+            for ncs in range(12):
+                for kind, odd in ((1, 0), (2, 0), (2, 1)):
+                    plan.add_f1(F1User(prb, ncs, 0, kind=kind, s_odd=odd, dtx=True), tag=case.tag(), expect=False)
+        plans.append(plan)
+    return plans
 
 
 def run_f2_full():
@@ -532,6 +585,26 @@ def run_backpressure():
     return case.finish()
 
 
+def run_test_mode():
+    cfg = base_config(22)
+    case = Case('test_mode', 112, cfg, [
+        'Reset release with the reset synchronizers bypassed. The run times a core reset and',
+        'a ring reset with test_mode low, then with test_mode high, and then low again. With',
+        'test_mode high desc_ready must rise two clk_core cycles sooner after the core reset',
+        'and ring_busy must fall two ring_clk cycles sooner after the ring reset. No traffic',
+        'is sent while test_mode is high, because results are not defined then. Once it is',
+        'low again, the ring is applied and a short subframe shows normal results.',
+    ])
+    case.release_timing()
+    case.test_mode(1)
+    case.release_timing()
+    case.test_mode(0)
+    case.release_timing()
+    start(case, cfg)
+    run_subframe(case, 0, mixed_subframe(case, f2_count=4))
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
@@ -545,7 +618,7 @@ def trim(plan, per_prb):
 
 
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
-        run_tags, run_apply_race, run_bist, run_backpressure]
+        run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode]
 
 
 def main():

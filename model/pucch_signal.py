@@ -18,6 +18,7 @@ class F1User:
     s_odd: int = 0
     dtx: bool = False
     taps: int = 1
+    gain: float = 1.0
 
 
 @dataclass
@@ -121,7 +122,7 @@ def slot_grid_float(ns, cfg, f1_users, f2_users, rng, channel):
         h = channel_response(rng, user.taps, channel)
         signal = f1_prb_slot(user, u, cfg.cell_id, ns)
         cols = slice(12 * user.prb, 12 * user.prb + 12)
-        grid[:, :, cols] += channel.level * h[:, None, :] * signal[None, :, :]
+        grid[:, :, cols] += user.gain * channel.level * h[:, None, :] * signal[None, :, :]
     for user in f2_users:
         if user.dtx:
             continue

@@ -150,6 +150,19 @@ module pucch_detector_tb;
   bit ring_probe_active = 1'b0;
   bit ring_monitor_started = 1'b0;
 
+  // BIST port model
+  logic [47:0] bist_memory[int];
+  logic [47:0] bist_due[5];
+  bit bist_due_valid[5];
+  logic [47:0] bist_shown;
+  bit bist_shown_known;
+  int bist_step;
+
+  // Release timing by test_mode level
+  localparam int RELEASE_LIMIT = 64;
+  int core_release_edges[2] = '{-1, -1};
+  int ring_release_count[2] = '{-1, -1};
+
   // Schedule
   string schedule_lines[$];
   int schedule_numbers[$];
@@ -599,8 +612,48 @@ module pucch_detector_tb;
     if (driven < count) report_error($sformatf("%s has %0d REs, fewer than %0d", name, driven, count));
   endtask
 
+  // Drive one BIST cycle and check bist_dout at its end
+  // The bench keeps the words it wrote and shows each read's data from cycle c + 4 until the next read's data.
+  task automatic bist_cycle(int select, logic [47:0] width_mask, bit write, bit read, int address, logic [47:0] data,
+                            logic [47:0] mask);
+    logic [47:0] stored;
+    bist_sel = select[3:0];
+    bist_men = write || read;
+    bist_wen = write;
+    bist_ren = read;
+    bist_addr = address[8:0];
+    bist_din = data;
+    bist_bm = mask;
+
+    // Follow the memory and the read pipeline
+    for (int i = 0; i < 4; i++) begin
+      bist_due[i] = bist_due[i + 1];
+      bist_due_valid[i] = bist_due_valid[i + 1];
+    end
+    stored = bist_memory.exists(address) ? bist_memory[address] : 48'd0;
+    if (write) begin
+      stored = ((stored & ~mask) | (data & mask)) & width_mask;
+      bist_memory[address] = stored;
+    end
+    bist_due[4] = stored;
+    bist_due_valid[4] = read;
+
+    // Check the output
+    @(posedge core_sample);
+    if (bist_due_valid[0]) begin
+      bist_shown = bist_due[0];
+      bist_shown_known = 1'b1;
+    end
+    if (bist_shown_known && bist_dout !== bist_shown)
+      report_error($sformatf("bist sel %0d: bist_dout 0x%012h in cycle %0d of the check, expected 0x%012h", select, bist_dout,
+                             bist_step, bist_shown));
+    bist_step++;
+    @(negedge clk_core);
+  endtask
+
   // Check one SRAM through BIST
-  // The read of a second address just before the checked read shows that the data arrives in cycle c + 4 and not earlier.
+  // Reads offer a full-mask write pattern that differs from the memory, so a read that writes shows up. A write
+  // without bist_ren between the reads must leave bist_dout alone, and a write with it returns the word as written.
   task automatic run_bist_check(int select, int address);
     logic [47:0] width_mask;
     logic [47:0] first;
@@ -608,7 +661,9 @@ module pucch_detector_tb;
     logic [47:0] second;
     logic [47:0] mask;
     logic [47:0] expected;
-    logic [47:0] previous;
+    logic [47:0] third;
+    logic [47:0] fourth;
+    logic [47:0] ones;
     int other_address;
     if (!bist_en) report_error("bist_check with bist_en low");
     if (select >= 14) width_mask = 48'd0;
@@ -619,48 +674,89 @@ module pucch_detector_tb;
     second = {first[23:0], first[47:24]} ^ 48'h0ff0_33cc_a55a;
     mask = 48'hff00_f0f0_cc33;
     expected = ((first & ~mask) | (second & mask)) & width_mask;
-    previous = other & width_mask;
+    third = {second[11:0], second[47:12]} ^ 48'h3c3c_0ff0_9669;
+    fourth = ~third ^ 48'h0000_ffff_0000;
+    ones = {48{1'b1}};
     other_address = address ^ 1;
+    bist_memory.delete();
+    foreach (bist_due_valid[i]) bist_due_valid[i] = 1'b0;
+    bist_shown_known = 1'b0;
+    bist_step = 0;
 
     // Write the patterns
-    bist_sel = select[3:0];
-    bist_men = 1'b1;
-    bist_wen = 1'b1;
-    bist_ren = 1'b0;
-    bist_addr = address[8:0];
-    bist_din = first;
-    bist_bm = {48{1'b1}};
-    @(negedge clk_core);
-    bist_addr = other_address[8:0];
-    bist_din = other;
-    @(negedge clk_core);
-    bist_addr = address[8:0];
-    bist_din = second;
-    bist_bm = mask;
-    @(negedge clk_core);
+    bist_cycle(select, width_mask, 1'b1, 1'b0, address, first, ones);
+    bist_cycle(select, width_mask, 1'b1, 1'b0, other_address, other, ones);
+    bist_cycle(select, width_mask, 1'b1, 1'b0, address, second, mask);
 
-    // Read both addresses
-    bist_wen = 1'b0;
-    bist_ren = 1'b1;
-    bist_bm = 48'd0;
-    bist_din = 48'd0;
-    bist_addr = other_address[8:0];
-    @(negedge clk_core);
-    bist_addr = address[8:0];
-    @(negedge clk_core);
+    // Read both addresses against a differing write pattern
+    bist_cycle(select, width_mask, 1'b0, 1'b1, other_address, ~other, ones);
+    bist_cycle(select, width_mask, 1'b0, 1'b1, address, ~expected, ones);
+
+    // Write without a read
+    bist_cycle(select, width_mask, 1'b1, 1'b0, other_address, third, ones);
+    repeat (3) bist_cycle(select, width_mask, 1'b0, 1'b0, address, 48'd0, 48'd0);
+
+    // Read again, then write with a read
+    bist_cycle(select, width_mask, 1'b0, 1'b1, address, ~expected, ones);
+    bist_cycle(select, width_mask, 1'b1, 1'b1, other_address, fourth, mask);
+    repeat (5) bist_cycle(select, width_mask, 1'b0, 1'b0, address, 48'd0, 48'd0);
     bist_men = 1'b0;
+    bist_wen = 1'b0;
     bist_ren = 1'b0;
+  endtask
 
-    // Check the read latency
-    @(negedge clk_core);
-    @(negedge clk_core);
-    @(posedge core_sample);
-    if (bist_dout !== previous)
-      report_error($sformatf("bist sel %0d: bist_dout 0x%012h in cycle c + 3, expected 0x%012h from the read in cycle c - 1", select, bist_dout, previous));
-    @(negedge clk_core);
-    @(posedge core_sample);
-    if (bist_dout !== expected)
-      report_error($sformatf("bist sel %0d addr %0d: bist_dout 0x%012h in cycle c + 4, expected 0x%012h", select, address, bist_dout, expected));
+  // Measure the reset releases
+  // Each port's recovery is timed from the release edge. Once both test_mode levels are known, the bypassed
+  // synchronizers must make both releases exactly two edges shorter.
+  task automatic run_release_timing();
+    int level;
+    int edges;
+    level = int'(test_mode);
+    wait_ring_probe();
+
+    // Time the core reset release
+    assert_core_reset();
+    repeat (3) @(posedge clk_core);
+    release_core_reset();
+    edges = 0;
+    while (edges < RELEASE_LIMIT) begin
+      @(posedge clk_core);
+      edges++;
+      @(posedge core_sample);
+      if (desc_ready === 1'b1) break;
+    end
+    if (desc_ready !== 1'b1) report_error($sformatf("desc_ready still low %0d cycles after the core reset release", edges));
+    core_release_edges[level] = edges;
+    pending_core_probe = 1'b0;
+
+    // Time the ring reset release
+    assert_ring_reset();
+    repeat (3) @(posedge ring_clk);
+    @(posedge ring_clk);
+    #(RING_RESET_PHASE_NS);
+    rst_ring_n = 1'b1;
+    if (!test_mode) ring_release_edges = 0;
+    edges = 0;
+    while (edges < RELEASE_LIMIT) begin
+      @(posedge ring_clk);
+      edges++;
+      @(posedge ring_sample);
+      if (ring_busy === 1'b0) break;
+    end
+    if (ring_busy !== 1'b0) report_error($sformatf("ring_busy still high %0d ring_clk edges after the ring reset release", edges));
+    ring_release_count[level] = edges;
+    note($sformatf("release timing with test_mode %0d: desc_ready high after %0d clk_core edges, ring_busy low after %0d ring_clk edges",
+                   level, core_release_edges[level], ring_release_count[level]));
+
+    // Compare the levels
+    if (core_release_edges[0] >= 0 && core_release_edges[1] >= 0) begin
+      if (core_release_edges[0] - core_release_edges[1] != 2)
+        report_error($sformatf("desc_ready rises %0d clk_core cycles earlier with test_mode high, not 2",
+                               core_release_edges[0] - core_release_edges[1]));
+      if (ring_release_count[0] - ring_release_count[1] != 2)
+        report_error($sformatf("ring_busy falls %0d ring_clk cycles earlier with test_mode high, not 2",
+                               ring_release_count[0] - ring_release_count[1]));
+    end
     @(negedge clk_core);
   endtask
 
@@ -705,13 +801,13 @@ module pucch_detector_tb;
 
     // Check the word count
     case (command)
-      "apply", "apply_nowait", "wait_results", "bist_enter", "bist_exit", "mark_latency":
+      "apply", "apply_nowait", "wait_results", "bist_enter", "bist_exit", "mark_latency", "release_timing":
         if (words.size() != 1) finish_run($sformatf("schedule line %0d takes no argument: %s", line_number, line));
       "slot":
         if (words.size() != 4) finish_run($sformatf("schedule line %0d needs 3 arguments: %s", line_number, line));
       "bist_check":
         if (words.size() != 3) finish_run($sformatf("schedule line %0d needs 2 arguments: %s", line_number, line));
-      "ring", "desc", "idle", "ready", "reset_core", "reset_ring", "expect", "expect_dropped":
+      "ring", "desc", "idle", "ready", "reset_core", "reset_ring", "expect", "expect_dropped", "test_mode":
         if (words.size() != 2) finish_run($sformatf("schedule line %0d needs 1 argument: %s", line_number, line));
       default:
         finish_run($sformatf("unknown schedule command on line %0d: %s", line_number, line));
@@ -754,6 +850,11 @@ module pucch_detector_tb;
         @(negedge clk_core);
       end
       "bist_check": run_bist_check(first, second);
+      "test_mode": begin
+        test_mode = (first != 0);
+        @(negedge clk_core);
+      end
+      "release_timing": run_release_timing();
       "bist_exit": begin
         bist_en = 1'b0;
         bist_men = 1'b0;
