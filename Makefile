@@ -211,3 +211,32 @@ equivalence-broken:
 .PHONY: equivalence-run-broken
 equivalence-run-broken:
 	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/broken,--tie-reset res_valid)
+
+# Constraints, macros and supplies of the placed design, one mode at a time
+check-place: $(PLACED)
+	@for sdc in constraints/func.sdc constraints/shift.sdc; do \
+		FLOW_PLACED=$(PLACED) FLOW_SDCS=$$sdc $(PNR) -log $(LOGS)/check_place_$$(basename $$sdc .sdc).log \
+			flow/check_place.tcl > /dev/null 2>&1 || { grep 'check_place' $(LOGS)/check_place_$$(basename $$sdc .sdc).log; exit 1; }; \
+		grep 'check_place' $(LOGS)/check_place_$$(basename $$sdc .sdc).log; \
+	done
+
+# Revision B forecast on the routed database
+forecast: $(FINAL)
+	FLOW_IN=$(BUILD)/final/final.odb FLOW_SDC=constraints/func.sdc FLOW_SPEF=$(BUILD)/final/final.spef \
+		$(PNR) -log $(LOGS)/forecast.log flow/forecast.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/forecast.log; exit 1; }
+	@grep '^forecast:' $(LOGS)/forecast.log
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
+
+# Figures that sign-off does not give, on the routed database
+measure: $(FINAL)
+	FLOW_IN=$(BUILD)/final/final.odb FLOW_SDC=constraints/func.sdc FLOW_SPEF=$(BUILD)/final/final.spef \
+		FLOW_SCAN_REPORT=$(BUILD)/place/scan_chains.txt \
+		$(PNR) -log $(LOGS)/measure.log flow/measure.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/measure.log; exit 1; }
+	@grep '^measure:' $(LOGS)/measure.log
+
+# Every level from the checkout to GDS, then the sign-off command and the project's own checks
+signoff: layout
+	bash scripts/signoff.sh

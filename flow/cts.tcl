@@ -84,6 +84,12 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts "cts: $moves steps of SRAM clock pins up their branches"
 
+# Buffer the long clock wires that the moves left
+# A macro clock pin hung on a higher branch can sit far from that branch's buffer, and its slew limit is 0.38 ns.
+repair_clock_nets -max_wire_length $clock_wire_length_um
+detailed_placement
+estimate_parasitics -placement
+
 # Report the trees
 set lines {}
 foreach corner {slow fast} {

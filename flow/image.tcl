@@ -18,4 +18,4 @@ if {[info exists ::env(FLOW_ROUTED)]} {
 
 # Draw the whole die, a micron to the pixel
 file mkdir [file dirname $::env(FLOW_IMAGE)]
-save_image -resolution 1.0 {*}$display $::env(FLOW_IMAGE)
+save_image -width 1000 {*}$display $::env(FLOW_IMAGE)

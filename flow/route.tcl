@@ -62,7 +62,7 @@ write_spef $out_dir/route.spef
 read_spef $out_dir/route.spef
 report_corners "route: extracted"
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $final_slew_margin_pct
 repair_timing -setup -setup_margin $setup_margin_ns
 lappend hold_cells {*}[repair_hold_with_reserve $::env(FLOW_SDC) $hold_margin_ns $sram_hold_reserve_ns]
 detailed_placement

@@ -64,6 +64,7 @@ set place_density 0.60
 
 # Clock tree
 set cts_cluster_size 8
+set clock_wire_length_um 150
 set sram_clock_lead_ns 0.35
 
 # Timing repair
@@ -75,6 +76,8 @@ set sram_hold_reserve_ns 0.06
 # Global routing
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set route_slew_margin_pct 40
+# Keep 30 % of each slew limit on the extracted wires: sign-off extracts with 12 % more capacitance at slow and also reads the typical corner
+set final_slew_margin_pct 30
 
 # Detailed routing and fill
 set antenna_diode sg13g2_antennanp

@@ -1,0 +1,47 @@
+#!/usr/bin/env bash
+# Continuous integration steps
+
+cd "$(dirname "$0")/.."
+passed=0
+failed=0
+failures=()
+mkdir -p build/ci
+
+# Run one step, log it, and count it
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local started=$SECONDS
+    echo "ci: $name: running"
+    if "$@" > "$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "ci: $name: PASS after $((SECONDS - started)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "ci: $name: FAIL after $((SECONDS - started)) s, last lines of $log:"
+        tail -15 "$log" | sed 's/^/    /'
+    fi
+}
+
+# Compare a fresh generation of the bench cases with the committed ones
+cases_current() {
+    rm -rf build/ci/cases
+    python3 -B model/gen_cases.py build/ci/cases && diff -r -x README.rst build/ci/cases tests/cases
+}
+
+step model python3 -B model/test_model.py
+step cases cases_current
+step function signoff run signoff/pucch_detector.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
+step place make place
+step check-place make check-place
+step check-floorplan make check-floorplan
+step equivalence make placed-netlist equivalence CHECK_NETLIST=build/checks/place.v
+step early signoff run signoff/pucch_detector.toml --early build/flow/place/place.def --out build/ci/early
+
+if [ "$failed" -gt 0 ]; then
+    echo "ci: failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
