@@ -170,7 +170,9 @@ on the rising edge of ``clk_core``. The ring's ports are on ``ring_clk``.
      - east
      - result word
 
-Every output is driven from a flip-flop.
+Every output is driven from a flip-flop through a buffer. ``ring_busy`` comes
+from an inverted flip-flop, because the ring reset sets it asynchronously and
+the kit's flip-flops reset only to 0.
 
 RE input
 --------

@@ -382,8 +382,12 @@ cannot be stalled (review finding R1).
      - 1,202 of 1,300
      - 2,210 of 2,500
 
+The bench's workload run measures 2,322 cycles with one lane, which is
+within the limit but above this estimate, because the lane's pipeline from a
+job's first read to its last drain write is about 150 cycles rather than 40.
+
 The lanes are busy 168 cycles per PRB-slot with two lanes, which meets the
-throughput limit exactly. The combiner reads a PRB's resources in 36 of the
+throughput limit exactly, and 336 with one. The combiner reads a PRB's resources in 36 of the
 next PRB's 168 cycles and the drains write 72, so the store's single port has
 60 cycles to spare. The result buffer takes 4 of its single-port cycles per
 result (two writes, two reads): 144 of 168.
@@ -670,25 +674,55 @@ RM basis M(j, i), j = 0 to 19, i = 0 to 12 (TS 36.212 table 5.2.3.3-1):
 Size
 ----
 
-.. list-table:: Cell budget per unit, two lanes
+.. list-table:: Cell budget and first synthesis, per unit
    :header-rows: 1
 
    * - Part
-     - Budget (cells)
-   * - Two lanes
+     - Budget, two lanes
+     - Synthesized, one lane
+   * - Correlator lanes
      - 16,000
-   * - Grid and store wrappers with capture registers
-     - 2,600
-   * - Channel estimator, combiner and detector
-     - 3,800
-   * - RM decoder
-     - 4,300
-   * - Sequencer, tables, result buffer and output
+     - 25,486
+   * - Channel estimator, combiner, detector and RM decoder
+     - 8,100
+     - 17,887
+   * - Sequencer, cyclic-shift generator and top
      - 2,400
-   * - Ring, BIST access, resets and clock gates
+     - 6,051
+   * - Memory wrappers with capture registers
+     - 2,600
+     - 3,171
+   * - Descriptor table and result buffer
+     - (with the sequencer)
+     - 1,542
+   * - Input writer, ring, BIST access, resets and clock gates
      - 1,900
+     - 1,573
    * - Total
      - 31,000
+     - 55,710
 
-The synthesized counts and the LANES choice are recorded below once the
-first synthesis has run.
+The first synthesis with two lanes gave about 76,000 cells (75,807, of which
+47,700 in the lanes), and with one lane about 52,000. One lane is much nearer
+the planned 31,000, so LANES is 1. The counts above come from the synthesis
+of the RTL that the first routed layout was made from (55,771 cells, 12,589
+of them flip-flops, 1.02 mm2 of cells before scan, tree and repair).
+
+Every unit is over its budget. The lane holds 84 complex accumulators of 14
+bits, a drain set of 72 values of 24 bits and two resource lists, which alone
+are about 7,000 flip-flops. The back end needs six 13 x 12 multipliers for one
+result every 4 cycles. No function was cut to reach the budget.
+
+With one lane the throughput and latency limits are 336 cycles per PRB-slot
+and 2,500 cycles, as the requirements state for one lane.
+
+Outline
+~~~~~~~
+
+The core is sized from the cell area after the tree, repair and revision B's
+cells, plus the macros, at 56 %. The placed design had 1.25 mm2 of cells. The
+tree, repair and the SRAM hold cells add about 0.13 mm2, and revision B's
+cells about 0.04 mm2, so the plan takes 1.42 mm2. The core is then
+(1.42 + 1.02) / 0.56 = 4.36 mm2, or 2,556.48 x 1,704.78 um at 1.5:1, on the
+site and row grid. With a margin of 10.08 x 11.34 um for the grid, the die is
+2,576.64 x 1,727.46 um.

@@ -84,9 +84,21 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts "cts: $moves steps of SRAM clock pins up their branches"
 
-# Buffer the long clock wires that the moves left
-# A macro clock pin hung on a higher branch can sit far from that branch's buffer, and its slew limit is 0.38 ns.
-repair_clock_nets -max_wire_length $clock_wire_length_um
+# Drive each SRAM clock pin from a buffer beside it
+# A macro clock pin hung on a higher branch can sit hundreds of microns from that branch's buffer, and the macro's
+# clock slew limit is 0.38 ns. The buffer leaves the long wire on a clock buffer's input.
+foreach inst $srams {
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set macro_box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[ord::dbu_to_microns [$macro_box yMin]] - $sram_clock_buffer_gap_um}]
+    } else {
+        set y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $sram_clock_buffer_gap_um}]
+    }
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/A_CLK] -location [list $x $y] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
+}
 detailed_placement
 estimate_parasitics -placement
 

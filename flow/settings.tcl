@@ -64,7 +64,8 @@ set place_density 0.60
 
 # Clock tree
 set cts_cluster_size 8
-set clock_wire_length_um 150
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_buffer_gap_um 8.0
 set sram_clock_lead_ns 0.35
 
 # Timing repair
