@@ -23,6 +23,7 @@
     "rtl/mrc_half.sv",
     "rtl/pucch_detector.sv",
     "rtl/re_writer.sv",
+    "rtl/reset_stage.sv",
     "rtl/reset_sync.sv",
     "rtl/result_buffer.sv",
     "rtl/rm_decoder.sv",

@@ -443,11 +443,11 @@ Ring reset alone (``rst_ring_n``)
 In both cases a port accepts its first transfer in the first cycle in which
 its ready or busy signal allows it.
 
-Each reset is released through a two-flop synchronizer on its own clock.
-With ``test_mode`` high the synchronizers are bypassed, so a release reaches
-the logic two clock cycles sooner: ``desc_ready`` rises two ``clk_core``
-cycles earlier after a core reset, and ``ring_busy`` falls two ``ring_clk``
-cycles earlier after a ring reset. ``test_mode`` also holds every clock gate
+Each reset is released through a two-flop synchronizer on its own clock. The
+core reset then passes one more register in each unit, so every unit leaves
+reset on the same edge. With ``test_mode`` high these stages are bypassed:
+``desc_ready`` rises three ``clk_core`` cycles earlier after a core reset,
+and ``ring_busy`` falls two ``ring_clk`` cycles earlier after a ring reset. ``test_mode`` also holds every clock gate
 open, so the block's results are not defined while it is high. It is meant
 for scan test only.
 

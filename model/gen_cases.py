@@ -588,9 +588,9 @@ def run_backpressure():
 def run_test_mode():
     cfg = base_config(22)
     case = Case('test_mode', 112, cfg, [
-        'Reset release with the reset synchronizers bypassed. The run times a core reset and',
-        'a ring reset with test_mode low, then with test_mode high, and then low again. With',
-        'test_mode high desc_ready must rise two clk_core cycles sooner after the core reset',
+        'Reset release with the reset stages bypassed. The run times a core reset and a ring',
+        'reset with test_mode low, then with test_mode high, and then low again. With',
+        'test_mode high desc_ready must rise three clk_core cycles sooner after the core reset',
         'and ring_busy must fall two ring_clk cycles sooner after the ring reset. No traffic',
         'is sent while test_mode is high, because results are not defined then. Once it is',
         'low again, the ring is applied and a short subframe shows normal results.',

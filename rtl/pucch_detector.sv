@@ -41,6 +41,16 @@ module pucch_detector #(
   // Resets
   logic rst_core_sync_n;
   logic rst_ring_sync_n;
+  logic rst_top_n;
+  logic rst_ring_core_n;
+  logic rst_writer_n;
+  logic rst_hopping_n;
+  logic rst_table_n;
+  logic rst_sequencer_n;
+  logic rst_back_end_n;
+  logic rst_buffer_n;
+  logic rst_bist_n;
+  logic [LANES-1:0] rst_lane_n;
 
   // BIST entry and exit
   logic bist_active;
@@ -211,9 +221,84 @@ module pucch_detector #(
     .rst_out_n (rst_ring_sync_n)
   );
 
+  // Give each unit its own reset register
+  // A single reset net across the die missed recovery by 0.22 ns after routing. Each unit's register releases on the
+  // same edge, one cycle after the synchronizer, and drives only its own unit.
+  reset_stage u_reset_top (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_top_n)
+  );
+
+  reset_stage u_reset_ring_core (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_ring_core_n)
+  );
+
+  reset_stage u_reset_writer (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_writer_n)
+  );
+
+  reset_stage u_reset_hopping (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_hopping_n)
+  );
+
+  reset_stage u_reset_table (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_table_n)
+  );
+
+  reset_stage u_reset_sequencer (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_sequencer_n)
+  );
+
+  reset_stage u_reset_back_end (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_back_end_n)
+  );
+
+  reset_stage u_reset_buffer (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_buffer_n)
+  );
+
+  reset_stage u_reset_bist (
+    .clk       (clk_core),
+    .rst_in_n  (rst_core_sync_n),
+    .test_mode (test_mode),
+    .rst_out_n (rst_bist_n)
+  );
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_lane_reset
+    reset_stage u_reset_lane (
+      .clk       (clk_core),
+      .rst_in_n  (rst_core_sync_n),
+      .test_mode (test_mode),
+      .rst_out_n (rst_lane_n[lane])
+    );
+  end
+
   // Flush the datapath on BIST entry and for one cycle after exit
-  always_ff @(posedge clk_core or negedge rst_core_sync_n) begin
-    if (!rst_core_sync_n) begin
+  always_ff @(posedge clk_core or negedge rst_top_n) begin
+    if (!rst_top_n) begin
       bist_active <= 1'b0;
       flush <= 1'b0;
     end else begin
@@ -229,7 +314,7 @@ module pucch_detector #(
     .rst_ring_n_raw  (rst_ring_n),
     .rst_ring_n      (rst_ring_sync_n),
     .clk_core        (clk_core),
-    .rst_core_n      (rst_core_sync_n),
+    .rst_core_n      (rst_ring_core_n),
     .test_mode       (test_mode),
     .ring_in         (ring_in),
     .ring_out        (ring_out),
@@ -258,7 +343,7 @@ module pucch_detector #(
   // Input writer
   re_writer u_re_writer (
     .clk            (clk_core),
-    .rst_n          (rst_core_sync_n),
+    .rst_n          (rst_writer_n),
     .flush          (flush),
     .re_valid       (re_valid),
     .re_data        (re_data),
@@ -281,7 +366,7 @@ module pucch_detector #(
   // Cell-specific cyclic shifts of each slot
   cs_hopping u_cs_hopping (
     .clk       (clk_core),
-    .rst_n     (rst_core_sync_n),
+    .rst_n     (rst_hopping_n),
     .flush     (flush),
     .start     (slot_start),
     .start_num (slot_start_num),
@@ -294,7 +379,7 @@ module pucch_detector #(
   // Descriptor table
   desc_table u_desc_table (
     .clk         (clk_core),
-    .rst_n       (rst_core_sync_n),
+    .rst_n       (rst_table_n),
     .flush       (flush),
     .hold        (hold),
     .desc_valid  (desc_valid),
@@ -322,7 +407,7 @@ module pucch_detector #(
     .LANES (LANES)
   ) u_sequencer (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_sequencer_n),
     .flush           (flush),
     .test_mode       (test_mode),
     .cfg_enable      (cfg_enable),
@@ -407,7 +492,7 @@ module pucch_detector #(
   for (genvar i = 0; i < LANES; i++) begin : g_lane
     corr_lane u_corr_lane (
       .clk          (clk_core),
-      .rst_n        (rst_core_sync_n),
+      .rst_n        (rst_lane_n[i]),
       .flush        (flush),
       .test_mode    (test_mode),
       .job_valid    (job_valid[i]),
@@ -535,7 +620,7 @@ module pucch_detector #(
     .LANES (LANES)
   ) u_mrc_detect (
     .clk             (clk_core),
-    .rst_n           (rst_core_sync_n),
+    .rst_n           (rst_back_end_n),
     .flush           (flush),
     .test_mode       (test_mode),
     .cfg_thr_f1      (cfg_thr_f1),
@@ -581,7 +666,7 @@ module pucch_detector #(
   // Result buffer
   result_buffer u_result_buffer (
     .clk        (clk_core),
-    .rst_n      (rst_core_sync_n),
+    .rst_n      (rst_buffer_n),
     .flush      (flush),
     .hold       (hold),
     .push_valid (push_valid),
@@ -604,7 +689,7 @@ module pucch_detector #(
   // BIST access to the SRAMs
   bist_mux u_bist_mux (
     .clk        (clk_core),
-    .rst_n      (rst_core_sync_n),
+    .rst_n      (rst_bist_n),
     .bist_en    (bist_en),
     .bist_sel   (bist_sel),
     .bist_men   (bist_men),

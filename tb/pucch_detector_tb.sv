@@ -707,7 +707,7 @@ module pucch_detector_tb;
 
   // Measure the reset releases
   // Each port's recovery is timed from the release edge. Once both test_mode levels are known, the bypassed
-  // synchronizers must make both releases exactly two edges shorter.
+  // stages must make the core release exactly three edges shorter and the ring release exactly two.
   task automatic run_release_timing();
     int level;
     int edges;
@@ -750,8 +750,8 @@ module pucch_detector_tb;
 
     // Compare the levels
     if (core_release_edges[0] >= 0 && core_release_edges[1] >= 0) begin
-      if (core_release_edges[0] - core_release_edges[1] != 2)
-        report_error($sformatf("desc_ready rises %0d clk_core cycles earlier with test_mode high, not 2",
+      if (core_release_edges[0] - core_release_edges[1] != 3)
+        report_error($sformatf("desc_ready rises %0d clk_core cycles earlier with test_mode high, not 3",
                                core_release_edges[0] - core_release_edges[1]));
       if (ring_release_count[0] - ring_release_count[1] != 2)
         report_error($sformatf("ring_busy falls %0d ring_clk cycles earlier with test_mode high, not 2",
