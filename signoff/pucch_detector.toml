@@ -3,10 +3,14 @@ include = "signoff/pucch_detector.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder, which a trial layout may replace with -D flow=NAME
+[vars]
+flow = "flow"
+
 [files]
-synth = "build/flow/synth/pucch_detector.v"
-def = "build/flow/final/final.def"
-gds = "build/flow/final/final.gds"
+synth = "build/$flow/synth/pucch_detector.v"
+def = "build/$flow/final/final.def"
+gds = "build/$flow/final/final.gds"
 
 # Memories
 [[macro]]

@@ -1,0 +1,65 @@
+# PUCCH detector
+
+`pucch_detector` is the LTE PUCCH format 1/1a/1b/2 detector of a four-antenna
+small-cell uplink, in IHP SG13G2 at 122.88 MHz. It stores each slot of the
+PUCCH region in double-buffered grid banks, derotates and transforms every
+PRB-symbol in a correlator lane, despreads the cover codes into per-antenna
+correlation stores, and combines the four antennas into ACK/NACK/DTX
+decisions and maximum-likelihood (20,A) Reed-Muller words. It has 14 SRAMs,
+one correlator lane (LANES = 1) and about 56,000 cells before scan, tree and
+repair.
+
+![Routed layout](doc/images/routed.png)
+
+**Status: not signed off.** Revision A is routed to GDS and has had one full
+sign-off run, with its misses listed in `signoff/pending`. Revision B is not
+started. The figures below come from this commit's runs, named in the last
+column (runs are described in `runs/`).
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput, cycles per PRB-slot | 336 with one lane (168 with two, locked) | 336 | bench `workload` |
+| Format 1 latency, cycles | 2,500 with one lane (1,300 with two, locked) | 2,322 | bench `workload` |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | see `runs/` | run 07 |
+| Hold at slow and fast, 40 ps uncertainty | 0 ns | see `runs/` | run 07 |
+| SRAM input hold (revision B reserve) | 60 ps plus margin | see `runs/` | run 07 |
+| Max transition on core nets | 1.0 ns | see `runs/` | run 07 |
+| Utilization, cell and macro area over core | 56 % | see `runs/` | run 07 |
+| Outline | 1.5:1, long side east-west | die 2,576.64 x 1,727.46 um | floorplan |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | route |
+| RTL lines and branches covered | 90 % | 97.2 %, 93.3 % | CI |
+| Mutants caught, all and control | 85 %, 70 % | 100 %, 80 % | CI |
+
+## Using it
+
+You need the IHP SG13G2 kit in `$PDK_ROOT`, the flow scripts' platform in
+`$FLOW_HOME`, the installed `signoff` command, Python 3 with NumPy,
+Verilator, KLayout, OpenROAD, and the synthesis, layout, simulation and
+equivalence tools listed in `tools/README.rst`, which also says which tool
+runs each step.
+
+    make layout          # synthesis, floorplan, placement, tree, routing, GDS
+    make ci              # the test command: the steps that CI runs
+    make signoff         # layout, the sign-off command and the project's own checks
+
+The test command is `make ci`, which `.ci/run` calls. It runs the model's
+self-check, compares freshly generated bench cases with the committed ones,
+runs `signoff` on the lock, design, bench, mutants and coverage, places the
+design, checks its constraints, floorplan and scan chains, proves the placed
+netlist equal to the RTL, and runs the early sign-off on the placed DEF.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface specification, review table, fixed-point study |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level bench and the netlist benches |
+| `model/` | bit-exact reference model and bench case generator |
+| `tests/cases/` | generated bench cases |
+| `constraints/` | SDC by mode |
+| `flow/` | floorplan, grid, scan, placement, tree, routing and GDS scripts |
+| `scripts/` | floorplan, scan and netlist checks; CI and sign-off steps |
+| `tools/` | tool command lines, the synthesis script and tool notes |
+| `signoff/` | sign-off configuration, locked limits, open items |
+| `runs/` | run table and run records |
