@@ -46,12 +46,33 @@ set srams {}
 foreach inst [$block getInsts] {
     if {[lsearch -exact $sram_masters [[$inst getMaster] getName]] >= 0} { lappend srams $inst }
 }
+set sram_buffers [dict create]
+# Drive each SRAM clock pin from a buffer beside it
+# A macro clock pin hung on a higher branch can sit hundreds of microns from that branch's buffer, and the macro's
+# clock slew limit is 0.38 ns. The buffer leaves the long wire on a clock buffer's input. It goes in before the
+# macros move up their branches, so that the moves count its delay.
+foreach inst $srams {
+    set pin_box [[$inst findITerm A_CLK] getBBox]
+    set macro_box [$inst getBBox]
+    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
+        set y [expr {[ord::dbu_to_microns [$macro_box yMin]] - $sram_clock_buffer_gap_um}]
+    } else {
+        set y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $sram_clock_buffer_gap_um}]
+    }
+    set buffer [insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/A_CLK] \
+        -location [list $x $y] -buffer_name sram_clock_buffer -net_name sram_clock]
+    dict set sram_buffers [$inst getName] [$block findInst [get_name $buffer]]
+}
+detailed_placement
+estimate_parasitics -placement
+
 set moves 0
 for {set pass 0} {$pass < 8} {incr pass} {
     set mean [mean_clock_arrival clk_core slow]
     set moved 0
     foreach inst $srams {
-        set clock_pin [$inst findITerm A_CLK]
+        set clock_pin [[dict get $sram_buffers [$inst getName]] findITerm A]
         lassign [clock_arrival [$inst getName]/A_CLK slow] early late
         if {$mean - ($early + $late) / 2 >= $sram_clock_lead_ns - 0.075} continue
         set old_net [$clock_pin getNet]
@@ -84,23 +105,6 @@ for {set pass 0} {$pass < 8} {incr pass} {
 }
 puts "cts: $moves steps of SRAM clock pins up their branches"
 
-# Drive each SRAM clock pin from a buffer beside it
-# A macro clock pin hung on a higher branch can sit hundreds of microns from that branch's buffer, and the macro's
-# clock slew limit is 0.38 ns. The buffer leaves the long wire on a clock buffer's input.
-foreach inst $srams {
-    set pin_box [[$inst findITerm A_CLK] getBBox]
-    set macro_box [$inst getBBox]
-    set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-    if {[$pin_box yMin] - [$macro_box yMin] < [$macro_box yMax] - [$pin_box yMax]} {
-        set y [expr {[ord::dbu_to_microns [$macro_box yMin]] - $sram_clock_buffer_gap_um}]
-    } else {
-        set y [expr {[ord::dbu_to_microns [$macro_box yMax]] + $sram_clock_buffer_gap_um}]
-    }
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins [$inst getName]/A_CLK] -location [list $x $y] \
-        -buffer_name sram_clock_buffer -net_name sram_clock
-}
-detailed_placement
-estimate_parasitics -placement
 
 # Report the trees
 set lines {}

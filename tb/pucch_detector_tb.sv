@@ -410,7 +410,10 @@ module pucch_detector_tb;
       if (apply_in_flight && !ring_apply_prev && ring_busy === 1'b0) apply_in_flight = 1'b0;
 
       // Check the ring image readback
-      if (ring_known[31]) begin
+      // test_mode holds every clock gate open, so the image may move without an accepted shift and is forgotten.
+      if (test_mode) begin
+        for (int i = 0; i < 32; i++) ring_known[i] = 1'b0;
+      end else if (ring_known[31]) begin
         if (ring_out !== ring_image[31]) report_error($sformatf("ring_out 0x%02h, image byte 31 is 0x%02h", ring_out, ring_image[31]));
       end else if (ring_monitor_started && !ring_shift_prev && ring_out !== ring_out_prev) begin
         report_error($sformatf("ring_out changed from 0x%02h to 0x%02h with no accepted shift", ring_out_prev, ring_out));
