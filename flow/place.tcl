@@ -143,8 +143,12 @@ global_connect
 separate_ties
 
 # Mend slew, capacitance and fanout, then legalize, which also clears the keep-outs
+# Repair leaves the nets of constant ports whole, and the constraints hold test_mode and scan_en constant. scan_en
+# reaches every flip-flop, so its tree is built with the case analysis lifted.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 separate_ties
 detailed_placement
 check_placement -verbose

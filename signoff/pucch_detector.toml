@@ -40,6 +40,23 @@ reason = "scan flip-flops are swapped after the floorplan and the eight chains a
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "other"
+from = ["rst_ring_n"]
+to = ["u_cfg_ring.ring_busy"]
+modes = ["func"]
+reason = "ring_busy is set at once by the raw ring reset, so that the ring refuses shifts while its logic is in reset; at the release its input is already 1, so it keeps its value and cannot go metastable"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_ring.request", "u_cfg_ring.acknowledge"]
+reason = "the apply request and its acknowledge each pass a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_ring.image"]
+reason = "the core copies the ring image only while the synchronized request is high, and the ring refuses shifts from the apply until the acknowledge returns, so the image is held still during the copy"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
