@@ -66,7 +66,7 @@ set place_density 0.60
 set cts_cluster_size 8
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_gap_um 8.0
-set sram_clock_lead_ns 0.35
+set sram_clock_lead_ns 0.42
 
 # Timing repair
 set setup_margin_ns 0.05

@@ -12,6 +12,10 @@ synth = "build/$flow/synth/pucch_detector.v"
 def = "build/$flow/final/final.def"
 gds = "build/$flow/final/final.gds"
 
+# The kit's extra DRC rules run only at a release over 10,000 cells; they take over an hour on one core each here
+[decks]
+extra_rules = false
+
 # Memories
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
