@@ -5,8 +5,7 @@ The plan was reviewed before design work by reviewers who had no part in it
 and who had only the requirements and the plan. Each finding below has the
 case that failed, its severity, the fix now in the specification, and the
 bench run or layout run that covers it. Bench runs are named as in
-``design.json``. A finding marked open is covered by a layout run that has
-not been made yet.
+``design.json``, layout runs as in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -77,13 +76,15 @@ not been made yet.
      - Revision A repairs SRAM inputs to at least 60 ps of hold slack plus
        a margin at both corners. B's ECO size is forecast from A's first
        routed database.
-     - Open: first routed run
+     - Layout runs 05 and 08: SRAM inputs keep 150 to 159 ps of hold at
+       fast; the forecast finds no endpoint for B's hold repair
    * - R9
      - An outline sized at exactly 56 % for A exceeds it once B's hold
        cells are added.
      - serious
      - The outline is sized from A's area plus B's expected cells.
-     - Open: first routed run and its forecast
+     - Layout run 08 and its forecast: 54.5 % in A, about 54.5 % in B, in
+       the outline of the specification
    * - R10
      - A full format 2 PRB gives 84 values per antenna against 72 drain
        registers.
@@ -122,7 +123,8 @@ not been made yet.
      - moderate
      - Figures per pin group in the specification, with room for hold cells
        at the macro pin edges.
-     - Open: first routed run
+     - Layout runs 04 and 05: hold repair with the SRAM reserve, 2.2 to
+       2.9 % of cell area in hold cells
    * - R16
      - ``ring_busy`` is low during a ring reset, so a shift is lost.
      - moderate

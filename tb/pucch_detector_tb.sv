@@ -413,6 +413,7 @@ module pucch_detector_tb;
       // test_mode holds every clock gate open, so the image may move without an accepted shift and is forgotten.
       if (test_mode) begin
         for (int i = 0; i < 32; i++) ring_known[i] = 1'b0;
+        ring_monitor_started = 1'b0;
       end else if (ring_known[31]) begin
         if (ring_out !== ring_image[31]) report_error($sformatf("ring_out 0x%02h, image byte 31 is 0x%02h", ring_out, ring_image[31]));
       end else if (ring_monitor_started && !ring_shift_prev && ring_out !== ring_out_prev) begin
