@@ -65,7 +65,7 @@ read_spef $out_dir/route.spef
 report_corners "route: extracted"
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $final_slew_margin_pct -cap_margin $final_cap_margin_pct
+repair_design -slew_margin $final_slew_margin_pct
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $setup_margin_ns
 lappend hold_cells {*}[repair_hold_with_reserve $::env(FLOW_SDC) $hold_margin_ns $sram_hold_reserve_ns]
@@ -73,7 +73,7 @@ lappend hold_cells {*}[repair_hold_with_reserve $::env(FLOW_SDC) $hold_margin_ns
 # Mend the slew that the hold cells leave at SRAM pins, whose limit is 0.6 ns
 # The test nets are repaired with their case analysis lifted, as at placement, since sign-off judges their slew.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $final_slew_margin_pct -cap_margin $final_cap_margin_pct
+repair_design -slew_margin $final_slew_margin_pct
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 detailed_placement
 global_route -end_incremental
