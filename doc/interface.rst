@@ -448,8 +448,8 @@ core reset then passes one more register in each unit, so every unit leaves
 reset on the same edge. With ``test_mode`` high these stages are bypassed:
 ``desc_ready`` rises three ``clk_core`` cycles earlier after a core reset,
 and ``ring_busy`` falls two ``ring_clk`` cycles earlier after a ring reset. ``test_mode`` also holds every clock gate
-open, so the block's results and the ring image are not defined while it is
-high. It is meant
+open, so the block's results are not defined while it is high, and the ring
+image is not defined from then until it is loaded again. It is meant
 for scan test only.
 
 BIST

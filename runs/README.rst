@@ -4,9 +4,13 @@ Runs
 Each row is one run of the layout flow that decided something. WNS and TNS
 are setup at the slow corner, hold is the worst hold slack at the slow and
 the fast corner, area is cell and macro area over the core. Placement
-figures rest on estimated wires; routed figures on extracted wires, with one
-extraction read at both corners. The records beside this file give the
-paths, the cause and the fix.
+figures rest on estimated wires; routed figures on the flow's extraction,
+read at both corners, unless a sign-off run is named. The records beside this
+file give the paths, the cause and the fix.
+
+The RTL is frozen from run 07 on (commit "Give each unit its own reset
+register"). A later RTL change needs a reason from a report, a review or a
+failing test, named in its commit.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +63,35 @@ paths, the cause and the fix.
      - 0
      - 0
      - 54.7 %
+   * - 06 first sign-off
+     - GDS, sign-off
+     - -0.517 (sign-off)
+     - not given
+     - met (sign-off)
+     - 0
+     - 0
+     - 54.7 %
+   * - 07 reset registers
+     - GDS
+     - -0.021
+     - -0.021
+     - +0.259 / +0.075
+     - 0
+     - 0
+     - 56.1 %
+   * - 08 release candidate
+     - GDS, sign-off
+     - +0.072 (sign-off -0.120)
+     - 0.000 (sign-off -0.258)
+     - +0.261 / +0.076 (sign-off +0.047 or better)
+     - 0
+     - 0
+     - 54.5 %
+   * - 09 larger margins
+     - GDS
+     - -0.266
+     - -0.530
+     - +0.162 / +0.081
+     - 0
+     - 0
+     - not measured

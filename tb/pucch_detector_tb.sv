@@ -143,6 +143,7 @@ module pucch_detector_tb;
   // Ring model and monitor state
   logic [7:0] ring_image[32];
   bit ring_known[32];
+  bit ring_undefined = 1'b0;
   logic [7:0] ring_out_prev = 8'd0;
   bit ring_shift_prev = 1'b0;
   bit ring_apply_prev = 1'b0;
@@ -410,13 +411,13 @@ module pucch_detector_tb;
       if (apply_in_flight && !ring_apply_prev && ring_busy === 1'b0) apply_in_flight = 1'b0;
 
       // Check the ring image readback
-      // test_mode holds every clock gate open, so the image may move without an accepted shift and is forgotten.
+      // test_mode holds every clock gate open, so the image is forgotten then and stays undefined until it is loaded again.
       if (test_mode) begin
         for (int i = 0; i < 32; i++) ring_known[i] = 1'b0;
-        ring_monitor_started = 1'b0;
+        ring_undefined = 1'b1;
       end else if (ring_known[31]) begin
         if (ring_out !== ring_image[31]) report_error($sformatf("ring_out 0x%02h, image byte 31 is 0x%02h", ring_out, ring_image[31]));
-      end else if (ring_monitor_started && !ring_shift_prev && ring_out !== ring_out_prev) begin
+      end else if (ring_monitor_started && !ring_undefined && !ring_shift_prev && ring_out !== ring_out_prev) begin
         report_error($sformatf("ring_out changed from 0x%02h to 0x%02h with no accepted shift", ring_out_prev, ring_out));
       end
 
@@ -430,6 +431,7 @@ module pucch_detector_tb;
         end
         ring_image[0] = ring_in;
         ring_known[0] = !$isunknown(ring_in);
+        if (ring_known[31]) ring_undefined = 1'b0;
       end
       if (ring_apply_prev) begin
         config_applied = 1'b1;

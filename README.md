@@ -7,28 +7,37 @@ PRB-symbol in a correlator lane, despreads the cover codes into per-antenna
 correlation stores, and combines the four antennas into ACK/NACK/DTX
 decisions and maximum-likelihood (20,A) Reed-Muller words. It has 14 SRAMs,
 one correlator lane (LANES = 1) and about 56,000 cells before scan, tree and
-repair.
+repair (82,000 instances routed, 12,400 of them tie cells).
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: not signed off.** Revision A is routed to GDS and has had one full
-sign-off run, with its misses listed in `signoff/pending`. Revision B is not
-started. The figures below come from this commit's runs, named in the last
-column (runs are described in `runs/`).
+**Status: not signed off.** Revision A is routed to GDS and has had a whole
+sign-off run (run 08), whose misses are listed in `signoff/pending`: setup
+at the slow corner misses by 0.120 ns on three endpoints, 40 pins exceed the
+1.0 ns transition limit and one SRAM output its load limit in sign-off's
+extraction, four register clock pins exceed 150 ps at the typical corner,
+and the proof of the routed netlist against the RTL gave no answer.
+Revision B is not started; its forecast is in the specification. The RTL is
+frozen. Figures come from this commit's runs, named in the last column and
+described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput, cycles per PRB-slot | 336 with one lane (168 with two, locked) | 336 | bench `workload` |
 | Format 1 latency, cycles | 2,500 with one lane (1,300 with two, locked) | 2,322 | bench `workload` |
-| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | see `runs/` | run 07 |
-| Hold at slow and fast, 40 ps uncertainty | 0 ns | see `runs/` | run 07 |
-| SRAM input hold (revision B reserve) | 60 ps plus margin | see `runs/` | run 07 |
-| Max transition on core nets | 1.0 ns | see `runs/` | run 07 |
-| Utilization, cell and macro area over core | 56 % | see `runs/` | run 07 |
-| Outline | 1.5:1, long side east-west | die 2,576.64 x 1,727.46 um | floorplan |
-| Signal layers | Metal1 to Metal5 | Metal2 to Metal5, grid on Metal5 and TopMetal1 | route |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | -0.120 ns (sign-off), +0.072 ns (flow) | run 08 |
+| Hold at slow and fast, 40 ps uncertainty | 0 ns | met in every mode and corner (sign-off) | run 08 |
+| SRAM input hold at fast (revision B reserve) | 60 ps plus margin | 159 ps (flow) | run 08 |
+| Max transition on core nets | 1.0 ns | 40 pins over at slow, worst 1.547 ns (sign-off) | run 08 |
+| Static IR drop per rail | 3 % | met (sign-off ir) | run 08 |
+| Utilization, cell and macro area over core | 56 % | 54.5 % | run 08, `make measure` |
+| Outline | 1.5:1, long side east-west | die 2,618.40 x 1,753.92 um | run 08 |
+| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | run 08 |
+| Router DRC, antennas, LVS | 0 | 0, 0, clean (sign-off) | run 08 |
+| Scan chains | 8, flushed | 7 x 1,762 to 1,763 and 262 flip-flops, flush passes | run 08, `make scan-flush` |
 | RTL lines and branches covered | 90 % | 97.2 %, 93.3 % | CI |
 | Mutants caught, all and control | 85 %, 70 % | 100 %, 80 % | CI |
+| B: ECO size, hold cells, utilization (forecast) | 4 %, 10 %, 56 % | about 8 instances, 1.6 %, 54.5 % | run 08, `make forecast` |
 
 ## Using it
 
