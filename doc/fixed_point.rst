@@ -140,6 +140,10 @@ Levels of the test cases
 The test cases use a user amplitude of 320 per RE at the input, in_shift 4,
 f1_shift 1, f2_shift 0, soft_shift 11 (9 after the apply in ``apply_race``,
 where some soft bits saturate), thr_f1 256, thr_f2 768 and noise_floor 56, at
-6 dB SNR with fixed channel power. Over all runs the detected format 1 users
-reach at least 2.4 times the threshold and the DTX positions at most 0.4
-times, so every decision has a clear margin. No derotated value saturates.
+6 dB SNR with fixed channel power. Over those runs the detected format 1
+users reach at least 2.4 times the threshold and the DTX positions at most
+0.4 times, so every decision has a clear margin. The run ``f1_shifts`` also
+uses in_shift 3, 5 and 6 with levels scaled to match, drives one PRB into
+saturation of the derotated values, and decides some 1a and 1b resources on
+noise alone with thr_f1 at 0. Its schedule says which decisions are not held
+to the transmitted bits.

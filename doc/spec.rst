@@ -102,6 +102,11 @@ All arithmetic is in two's complement integers. Two operations recur:
 
 A complex value is a pair (I, Q). In memory and on ports I is the upper half.
 
+The widths below (10-bit derotated values, 12-bit taps and user values,
+14-bit accumulators, 8-bit soft bits) were chosen with the lanes' cell
+budget in mind and checked against floating point in the *Fixed-point study*,
+where they lose no measurable performance at the test SNRs.
+
 Slot, symbols and formats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
