@@ -18,8 +18,9 @@ at the slow corner misses by 0.120 ns on three endpoints, 40 pins exceed the
 extraction, four register clock pins exceed 150 ps at the typical corner,
 and the proof of the routed netlist against the RTL gave no answer.
 Revision B is not started; its forecast is in the specification. The RTL is
-frozen. Figures come from this commit's runs, named in the last column and
-described in `runs/`.
+frozen. The layout of run 08 was built from commit 684ac6e, and the RTL,
+constraints and flow are unchanged since then. Figures come from the runs
+named in the last column and described in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,11 +30,12 @@ described in `runs/`.
 | Hold at slow and fast, 40 ps uncertainty | 0 ns | met in every mode and corner (sign-off) | run 08 |
 | SRAM input hold at fast (revision B reserve) | 60 ps plus margin | 159 ps (flow) | run 08 |
 | Max transition on core nets | 1.0 ns | 40 pins over at slow, worst 1.547 ns (sign-off) | run 08 |
-| Static IR drop per rail | 3 % | met (sign-off ir) | run 08 |
+| Static IR drop per rail, fed at the TopMetal1 pins | 3 % (shared with the chip's grid) | 0.054 % (sign-off ir) | run 08 |
+| Power at the workload (typical corner) | | 63.9 mW (sign-off power) | run 08 |
 | Utilization, cell and macro area over core | 56 % | 54.5 % | run 08, `make measure` |
 | Outline | 1.5:1, long side east-west | die 2,618.40 x 1,753.92 um | run 08 |
 | Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | run 08 |
-| Router DRC, antennas, LVS | 0 | 0, 0, clean (sign-off) | run 08 |
+| Router DRC, antennas, DRC (main rules), LVS | 0 | 0, 0, 0, clean (sign-off) | run 08 |
 | Scan chains | 8, flushed | 7 x 1,762 to 1,763 and 262 flip-flops, flush passes | run 08, `make scan-flush` |
 | RTL lines and branches covered | 90 % | 97.2 %, 93.3 % | CI |
 | Mutants caught, all and control | 85 %, 70 % | 100 %, 80 % | CI |
