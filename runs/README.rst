@@ -83,7 +83,7 @@ failing test, named in its commit.
      - GDS, sign-off
      - +0.072 (sign-off -0.120)
      - 0.000 (sign-off -0.258)
-     - +0.261 / +0.076 (sign-off +0.047 or better)
+     - +0.261 / +0.076 (sign-off worst +0.074)
      - 0
      - 0
      - 54.5 %
