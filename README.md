@@ -16,7 +16,10 @@ sign-off run (run 08), whose misses are listed in `signoff/pending`: setup
 at the slow corner misses by 0.120 ns on three endpoints, 40 pins exceed the
 1.0 ns transition limit and one SRAM output its load limit in sign-off's
 extraction, four register clock pins exceed 150 ps at the typical corner,
-and the proof of the routed netlist against the RTL gave no answer.
+the proof of the routed netlist against the RTL gave no answer, and
+sign-off's register comparison with the RTL, re-run with the lane's joined
+pipeline registers listed, had not finished (the placed netlist is proved
+equal to the RTL in CI).
 Revision B is not started; its forecast is in the specification. The RTL is
 frozen. The layout of run 08 was built from commit 684ac6e, and the RTL,
 constraints and flow are unchanged since then. Figures come from the runs
