@@ -142,3 +142,66 @@ bench run or layout run that covers it. Bench runs are named as in
      - minor
      - As R17.
      - ``apply_race``
+
+Second review
+-------------
+
+A second review of the plan against the requirements gave six more cases.
+Each was first tried on the design as it stood, by the model's self-check or
+by a bench run, and the table says what that showed and what changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R19
+     - Format 2 soft bits were correlated as received. A user scrambles its
+       coded bits with a sequence of its own (TS 36.211 section 5.4.2), so
+       its word decoded wrongly even without noise.
+     - serious
+     - The MAC gives the scrambling bits in the format 2 descriptors, ten
+       in each slot's page. The decoder xors them into every candidate.
+     - Model self-check; ``scramble``
+   * - R20
+     - A user delayed by half a tap falls on taps s and s - 1 at phases
+       165 degrees apart, and the plain window sum cancels it, so it reads
+       as DTX. The window already ran downwards from the user's shift, so
+       the case's other half, a neighbour admitted from above, did not hold.
+     - serious
+     - Each window member is turned back by 11 pi / 12 per tap before the
+       sum, for format 1 data and DMRS and for format 2.
+     - Model self-check; ``delay``
+   * - R21
+     - A slot lost to a fault left its page loaded, and every later slot of
+       that parity used the page of the slot two before it.
+     - serious
+     - Each page carries its slot number in a header word. A slot uses only
+       its own page, and a page whose slot has passed is freed. A partial
+       slot is counted as dropped.
+     - ``page_loss``
+   * - R22
+     - A copy between the two slots of a subframe, or during its decoding,
+       mixes two configurations in one subframe.
+     - moderate
+     - Already handled by R17 and R18: the copy waits for a subframe
+       boundary and the decoder keeps its configuration.
+     - ``apply_race``
+   * - R23
+     - A cell with fewer than six PUCCH PRBs never completed a slot, so it
+       got no decisions at all.
+     - serious
+     - The ring gives the number of PUCCH PRBs, and a slot is 84 REs per
+       antenna for each.
+     - Model self-check; ``prb4``
+   * - R24
+     - With the front end stopped within a slot, a ring apply waited for a
+       subframe boundary that never came, and the ring stayed busy.
+     - serious
+     - The writer gives up a slot after 17,600 cycles without an RE, and the
+       datapath then reaches a boundary.
+     - ``stall``

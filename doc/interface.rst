@@ -178,9 +178,10 @@ RE input
 --------
 
 An RE is written on every ``clk_core`` edge with ``re_valid`` high. The port
-never stalls. A slot is 504 REs per antenna in the order symbol 0 to 6, and
-within a symbol subcarrier 0 to 71, with ``re_slot`` constant. Gaps of any
-length between REs are allowed.
+never stalls. A slot is ``84 n_prb`` REs per antenna (``n_prb`` PUCCH PRBs,
+a ring field) in the order symbol 0 to 6, and within a symbol subcarrier 0
+to ``12 n_prb - 1``, with ``re_slot`` constant. Gaps between REs are
+allowed, up to the time-out below.
 
 The writer follows each slot with these rules:
 
@@ -197,25 +198,37 @@ The writer follows each slot with these rules:
   number, ends the slot as partial. The partial slot is dropped without a
   result, and the writer waits for a slot start (the offending RE is taken
   as one if it is).
-* An ``re_slot`` above 19, ``re_symbol`` above 6 or ``re_sc`` above 71 is a
-  fault of the same kind.
-* A slot completes with its 504th RE. It is then processed as the
-  specification describes, with the descriptor page of its parity.
+* An ``re_slot`` above 19, ``re_symbol`` above 6 or ``re_sc`` above
+  ``12 n_prb - 1`` is a fault of the same kind.
+* When no RE arrives for 17,600 cycles (two symbol periods) while the writer
+  receives a slot or waits for the next one, a partial slot is dropped in
+  the same way and the writer waits for any slot start.
+* A partial slot, ended by a fault or by the time-out, counts as dropped
+  (see status words).
+* A slot completes with its ``84 n_prb``-th RE. It is then processed as the
+  specification describes, with the descriptor page of its parity if that
+  page is for its slot number.
 
 Descriptors
 -----------
 
-The MAC writes descriptor words with ``desc_valid``/``desc_ready``. Words go
-in order into the write page, starting at page 0 after reset. A word with
-``last`` set ends the page; the 128th word of a page ends it too. The page is
-then loaded, and the following words go into the other page. ``desc_ready``
-is low while the write page is still loaded (not yet used by its slot),
-during a core reset, while ``bist_en`` is high, and for a few cycles while
-the table is busy.
+The MAC writes descriptor words with ``desc_valid``/``desc_ready``, one page
+for each slot that has PUCCH resources. A page starts with a header word
+that gives the slot number ``ns`` (bits 4:0, 0 to 19, other bits 0) and
+selects page ``ns mod 2``. One to 128 descriptors follow. A descriptor with
+``last`` set ends the page, and the 128th ends it too. The page is then
+loaded, and the next word is the next page's header. ``desc_ready`` is low
+while a header waits for its page to be freed, during a core reset, while
+``bist_en`` is high, and for a few cycles while the table is busy. After a
+core reset or a BIST exit the first word is a header.
 
-A loaded page of parity p is used by the next complete slot of parity p and
-is freed once that slot's results are out and, for an odd slot, the decode
-list is latched. A slot with no loaded page gives no result.
+A loaded page is used by the slot whose number it carries, when that slot
+completes, and is freed once the slot's results are out and, for an odd
+slot, the decode list is latched. A slot with no page for its number gives
+no result. A page whose slot has passed (its number is neither the slot's
+nor one of the next nine slots' of the same parity) is freed without use at
+the next start or completion of a slot of its parity, so one lost slot does
+not hold up the pages behind it.
 
 .. list-table:: Descriptor word
    :header-rows: 1
@@ -247,9 +260,10 @@ list is latched. A slot with no loaded page gives no result.
    * - 17:14
      - ``a_bits``
      - format 2 information bits A, 1 to 13
-   * - 13:8
-     - reserved
-     - write 0
+   * - 29:28, 19:18, 13:8
+     - ``scr``
+     - format 2 only: scrambling bits 9:8, 7:6 and 5:0 (below); format 1:
+       bits 13:8 reserved, write 0
    * - 7:0
      - ``tag``
      - returned in the resource's result
@@ -262,7 +276,9 @@ descriptor gives no result.
 
 The format 2 resources of the even and odd pages must be listed in the same
 order: the k-th of each is taken as one user. A and the tag come from the odd
-page.
+page. The user's scrambling sequence c(0..19) of TS 36.211 section 5.4.2
+goes into ``scr``: c(0..9) in the even page's descriptor and c(10..19) in
+the odd page's, ``scr`` bit i holding c(i) or c(10 + i).
 
 Results
 -------
@@ -339,7 +355,8 @@ Dropped slots
 ~~~~~~~~~~~~~
 
 A slot is dropped, and counted, when its start is refused because its bank
-is still in use, when the result buffer lacks room for all of its format 1
+is still in use, when it ends partial (a fault or the input time-out), when
+the result buffer lacks room for all of its format 1
 results when they are due, or when it lacks room for all format 2 words of a
 subframe (the subframe's words are then dropped, counted as one slot). The
 datapath is never stalled. Once the count is not zero and the buffer has
@@ -368,8 +385,11 @@ no format 1 result is still to be formed. With the front end idle, or at
 power-up, that is at once. Under traffic it is the gap after an odd slot's
 results. The decoder keeps the configuration that it started a subframe
 with, so the two slots of a subframe always use one configuration. If the
-front end stops between the two slots of a subframe, the copy waits for the
-odd slot or for a fault that makes the writer resynchronize.
+front end stops between the two slots of a subframe or within a slot, the
+copy waits for the odd slot or for the input time-out, at most 17,600 cycles
+after the last RE. After a copy, the odd slot that follows is not paired
+with the even slot before the copy: its subframe's format 2 resources get
+erasure words.
 
 .. list-table:: Ring image
    :header-rows: 1
@@ -389,6 +409,9 @@ odd slot or for a fault that makes the writer resynchronize.
    * - 2
      - 0
      - ``cell_id`` bit 8
+   * - 2
+     - 3:1
+     - ``n_prb``, PUCCH PRBs in a slot, 1 to 6 (0 and 7 as 6)
    * - 3
      - 1:0, 3:2, 5:4
      - ``wlen`` for delta-shift 1, 2, 3 (0 as 1)

@@ -110,8 +110,9 @@ where they lose no measurable performance at the test SNRs.
 Slot, symbols and formats
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A slot (number ns, 0 to 19) has seven symbols l = 0 to 6 and 72 subcarriers
-(6 PRBs of 12). Every PRB is either format 1 (all of 1, 1a and 1b) or
+A slot (number ns, 0 to 19) has seven symbols l = 0 to 6 and ``12 n_prb``
+subcarriers, where ``n_prb`` (1 to 6) is the number of PUCCH PRBs that the
+ring configures. Every PRB is either format 1 (all of 1, 1a and 1b) or
 format 2 for the whole slot. A PRB's format is the format of its first
 descriptor in the page; a PRB with no descriptor is treated as format 1.
 
@@ -210,10 +211,27 @@ Windows and scaling, format 1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The window length ``W`` is the ring's ``wlen`` for the cell's delta-shift
-(1 to 3; a field value of 0 means 1). For c = 0 to 2 and every tap k:
+(1 to 3; a field value of 0 means 1). The window of tap k runs from k
+downwards, because a delayed path moves towards lower taps. A path delayed
+by a fraction of a tap falls on neighbouring taps whose phases differ by
+``11 pi / 12`` (the Dirichlet kernel of the 12-point DFT), so a plain sum of
+the members cancels it. Member i is therefore turned back by that step
+before the sum:
 
-* ``Vd(c, k) = sat12(rnd(sum over i = 0..W-1 of D(c, (k - i) mod 12), f1_shift))``
-* ``Vr(c, k) = sat12(rnd(sum over i = 0..W-1 of R(c, (k - i) mod 12), f1_shift))``
+* ``rotw(v, 0) = v``
+* ``rotw(v, i) = (rnd(vr cr - vi ci, 8), rnd(vr ci + vi cr, 8))`` with
+  ``(cr, ci) = C(11 i mod 24)``, that is C(11) = (-247, -66) for i = 1 and
+  C(22) = (222, 128) for i = 2.
+
+The lane forms the window of each symbol's taps before it despreads them:
+
+``S_l(k) = sum over i = 0..W-1 of rotw(T_l((k - i) mod 12), i)`` (14 bits)
+
+For c = 0 to 2 and every tap k, with ``Dw`` and ``Rw`` formed from ``S_l``
+exactly as ``D`` and ``R`` are formed from ``T_l``:
+
+* ``Vd(c, k) = sat12(rnd(Dw(c, k), f1_shift))``
+* ``Vr(c, k) = sat12(rnd(Rw(c, k), f1_shift))``
 
 per I and Q. A format 1 user with cover index n_oc and shift n_cs has the
 data value ``y = Vd(n_oc, n_cs)`` and the channel value ``h = Vr(n_oc, n_cs)``.
@@ -232,7 +250,7 @@ Format 2 values
 For every symbol l of a format 2 PRB and each user at shift n_cs, with the
 format 2 window ``W2`` (ring, 0 means 1):
 
-``v(l) = sat12(rnd(sum over i = 0..W2-1 of T_l((n_cs - i) mod 12), f2_shift))``
+``v(l) = sat12(rnd(S_l(n_cs), f2_shift))`` with ``S_l`` summed over ``W2`` members
 
 per I and Q. Each user has seven values per antenna and slot, l = 0 to 6.
 
@@ -269,9 +287,14 @@ page 1), and each antenna a:
   ``sb(10 s + 2 i + 1) = sat8(rnd(zi(s, i), soft_shift))``
 * ``E2 = sum over s and a of |g(s, a)|^2``
 
-A positive soft bit stands for coded bit 0 (QPSK of TS 36.211 section
-7.1.2). The block does not descramble (TS 36.211 section 5.4.2): the
-coded bits are correlated as received.
+A positive soft bit stands for received bit 0 (QPSK of TS 36.211 section
+7.1.2). The user scrambles its 20 coded bits with its own sequence
+(TS 36.211 section 5.4.2, seeded by subframe, cell identity and RNTI), and
+the MAC gives that sequence in the format 2 descriptors: the even slot's
+descriptor holds scrambling bits ``e(0..9)`` and the odd slot's
+``e(10..19)`` (field ``scr`` of the interface specification). The decoder
+descrambles by comparing each soft bit with the candidate's coded bit
+xor ``e``.
 
 The format 2 noise ``N2`` is the mean of ``Nprb`` over the format 1 PRBs
 (``n`` of them) of the odd slot:
@@ -287,7 +310,7 @@ The candidate words are ``u = 0 .. 2^A - 1`` with information bits
 ``c_j(u) = xor over i < A of a_i M(j, i)`` with M the basis of TS 36.212
 table 5.2.3.3-1 (below). The metric is
 
-``C(u) = sum over j of sb(j) (1 - 2 c_j(u))`` (13 bits signed)
+``C(u) = sum over j of sb(j) (1 - 2 (c_j(u) xor e(j)))`` (13 bits signed)
 
 The decoder returns the u with the largest C and the first such u where
 several tie. It scores 8 candidates a cycle (``u = 8 t`` to ``8 t + 7``;
@@ -301,8 +324,8 @@ Descriptors and store layout
 The descriptor word is given in the interface specification. The sequencer
 walks the page in order and assigns the resources:
 
-* A descriptor is skipped when a field is out of range (PRB above 5, n_cs
-  above 11, n_oc of 3, or a format 2 A of 0 or above 13), when its PRB is
+* A descriptor is skipped when a field is out of range (PRB at or above
+  ``n_prb``, n_cs above 11, n_oc of 3, or a format 2 A of 0 or above 13), when its PRB is
   below the previous descriptor's, when its format differs from its PRB's
   first descriptor, when its PRB already has 36 format 1 or 12 format 2
   resources, or when the store page has no room for it.
@@ -316,24 +339,35 @@ walks the page in order and assigns the resources:
 
 So a page holds 128 format 1 resources, or 36 format 2 resources (252
 halves), or a mix. Every kept format 1 resource gives one result word. The
-format 2 resources of the odd slot's page form the decode list (A, tag,
-descriptor index), latched when the odd slot's lanes finish, so the MAC can
-reload that page during decoding. The k-th format 2 resource of the even and
-the odd page are taken as the same user.
+format 2 resources of the odd slot's page form the decode list (A, tag, descriptor index, PRB and
+``e(10..19)``), latched when the odd slot's lanes finish, so the MAC can
+reload that page during decoding. The even slot's walk keeps ``e(0..9)`` of
+its format 2 resources in a second list. The k-th format 2 resource of the
+even and the odd page are taken as the same user. No page is walked ahead of
+its slot while the decode list is held or the decoder runs, so the second
+list is never rewritten under the decoder.
 
 Sequencing
 ----------
 
-A slot is complete when all 504 REs of each antenna arrived in order (see
-the interface specification). Its lane work starts when
+A slot is complete when all ``84 n_prb`` REs of each antenna arrived in
+order (see the interface specification). Its lane work starts when
 
 * the lanes are free,
 * for an even slot, the decoder no longer reads store page 0,
-* and the configuration has ``enable`` set and the slot's descriptor page is
-  loaded. A slot without a loaded page, or with detection disabled, is
-  released at once and gives no results. Its loaded page, if any, is freed.
+* and the configuration has ``enable`` set and the page of the slot's
+  parity is loaded for this slot number. A slot without such a page, or
+  with detection disabled, is released at once and gives no results. Its
+  page, if any, is freed.
 
-For every PRB, 0 to 5, the sequencer loads the PRB's resource list into the
+Each descriptor page carries the number of the slot it is for, from its
+header word. A loaded page whose number is neither the slot's nor one of the
+next nine slots' is stale, because its own slot was lost. It is freed
+without use when a slot of its parity starts or completes, so that one lost
+slot never shifts later slots onto older pages. A page for a later slot
+stays loaded.
+
+For every PRB, 0 to ``n_prb - 1``, the sequencer loads the PRB's resource list into the
 lanes and issues one job per antenna. Each lane reads 84 REs (symbol 0 to 6,
 subcarrier 0 to 11 of the PRB), derotates, transforms and despreads them, and
 writes the store. A format 1 PRB's values are drained to the store from a
@@ -346,13 +380,23 @@ the PRB's format 1 resources one by one, and the combiner and detector form
 their result words. Before the first of a slot's results, the sequencer
 checks that the result buffer has room for all of them. If it has not, the
 slot's format 1 results are dropped whole and counted. The decoder does the
-same for the format 2 words of a subframe. A status word with the count of
-dropped slots is written once the buffer has room again.
+same for the format 2 words of a subframe. A slot that ends partial, by a
+fault or by the input time-out, is counted too. A status word with the count
+of dropped slots is written once the buffer has room again.
 
 After an odd slot, the decoder takes the decode list. When store page 0
-holds the slot just before page 1's (its recorded slot number is one less),
-it decodes each resource; otherwise it writes an erasure word for each. The
-subframe's format 2 words follow the odd slot's format 1 decisions.
+holds the slot just before page 1's (its recorded slot number is one less)
+and no configuration was copied between the two, it decodes each resource;
+otherwise it writes an erasure word for each. The subframe's format 2 words
+follow the odd slot's format 1 decisions. A subframe whose odd slot is not
+processed gives no format 2 words. The odd slot is then either counted as
+dropped or had no page, so the control processor sees the loss in the
+status words or in the slot numbers of the results.
+
+The writer gives up a slot when no RE has arrived for 17,600 cycles (two
+symbol periods) while it receives a slot or waits for the next one. It then
+waits for any slot start. With the front end stopped, the datapath thus
+reaches a subframe boundary, and a pending ring apply completes.
 
 Result order is fixed, except for status words: slots in order, format 1
 decisions of a slot in descriptor order, then for an odd slot its
@@ -361,7 +405,9 @@ subframe's format 2 words or erasures in decode-list order.
 Timeline and budgets
 ~~~~~~~~~~~~~~~~~~~~
 
-A slot lasts 61,440 cycles (0.5 ms at 122.88 MHz). Lane work begins after the
+A slot lasts 61,440 cycles (0.5 ms at 122.88 MHz). The budgets below are for
+6 PRBs, the largest region; fewer PRBs take proportionally less lane time.
+Lane work begins after the
 slot's last grid write, because the banks are single-port and the writer
 cannot be stalled (review finding R1).
 
