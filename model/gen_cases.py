@@ -7,7 +7,8 @@ from pathlib import Path
 
 import numpy as np
 
-from pucch_model import SLOT_RES, Config, Detector, ModelError, decode_ring, encode_ring
+from pucch_model import (TIMEOUT_CYCLES, UNCERTAIN, Config, Detector, ModelError, decode_ring, descriptor_word,
+                         encode_ring)
 from pucch_signal import Channel, F1User, F2User, SlotPlan, re_lines, slot_grid
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -46,7 +47,7 @@ class Case:
         self.schedule = [f'# Schedule of run {name}, {GENERATED}']
         self.schedule += [f'# {line}' for line in lines]
         self.model = Detector()
-        self.loaded = [None, None]
+        self.loaded = {}
         self.counts = {}
         self.cycles = 0
         self.tags = 0
@@ -73,37 +74,48 @@ class Case:
         name = self.file('ring', '.hex', [f'{byte:02x}' for byte in image])
         self.schedule.append(f'ring {name}')
         self.model.ring(image)
+        self.model.elapse(RING_CYCLES, 2 * RING_CYCLES)
         self.cycles += RING_CYCLES
 
     def apply(self, wait=True):
         self.schedule.append('apply' if wait else 'apply_nowait')
+        quiet = self.model.writer.quiet[0]
         self.model.apply(wait)
+        self.model.elapse(APPLY_CYCLES, 2 * APPLY_CYCLES)
         self.cycles += APPLY_CYCLES
+        if wait and self.model.writer.quiet[0] > TIMEOUT_CYCLES:
+            self.cycles += max(0, TIMEOUT_CYCLES - quiet)
 
     def reset_ring(self, cycles=6):
         self.schedule.append(f'reset_ring {cycles}')
         self.model.reset_ring()
+        self.model.elapse(3 * cycles + 20, 6 * cycles + 100)
         self.cycles += 3 * cycles + 20
 
     # Descriptors
-    def desc(self, plan):
-        words = plan.words()
+    def desc(self, plan, ns, wait=True):
+        words = [ns] + plan.words(ns, self.true_cfg.cell_id)
         name = self.file('desc', '.hex', [f'{word:08x}' for word in words])
-        self.schedule.append(f'desc {name}')
-        page = self.model.write_page
-        self.model.desc(words)
-        self.loaded[page] = plan
+        self.schedule.append(f'desc {name}' if wait else f'desc_nowait {name}')
+        self.model.desc(words, wait)
+        self.loaded[ns] = plan
+        self.model.elapse(len(words) + 10, 2 * len(words) + 100)
         self.cycles += len(words) + 10
 
     # Slots
-    def slot(self, ns, plan, count=SLOT_RES, gap=0, idle=None, erasures=False, latency=False):
+    def slot(self, ns, plan, count=None, gap=0, idle=None, erasures=False, latency=False, lost=None):
         grid = slot_grid(ns, self.true_cfg, plan.f1_users, plan.f2_users, self.rng, self.channel)
-        name = self.file('slot', '.re', re_lines(ns, grid))
-        used = self.loaded[ns & 1]
-        state, outcome, words = self.model.slot(ns, grid, count)
+        self.model.settle(ns)
+        if self.model.config == UNCERTAIN:
+            raise ModelError(f'{self.name}: slot {ns} sent while the configuration is uncertain')
+        lines = re_lines(ns, grid, self.model.config.n_prb)
+        if lost is not None:
+            del lines[lost]
+        count = len(lines) if count is None else count
+        name = self.file('slot', '.re', lines)
+        state, outcome, words = self.model.slot(ns, grid, count, lost=lost is not None, gap=gap)
         if outcome is not None:
-            self.loaded[ns & 1] = None
-            self.check(ns, plan, used, outcome, erasures)
+            self.check(ns, plan, self.loaded.pop(ns, None), outcome, erasures)
         if words:
             expect = self.file('expect', '.hex', [f'{word:016x}' for word in words])
             self.schedule.append(f'expect {expect}')
@@ -141,10 +153,12 @@ class Case:
     # Other commands
     def idle(self, cycles):
         self.schedule.append(f'idle {cycles}')
+        self.model.idle(cycles)
         self.cycles += cycles
 
     def wait_results(self):
         self.schedule.append('wait_results')
+        self.model.elapse(200, float('inf'))
         self.cycles += 200
 
     def ready(self, level):
@@ -154,7 +168,6 @@ class Case:
     def reset_core(self, cycles=4):
         self.schedule.append(f'reset_core {cycles}')
         self.model.reset_core()
-        self.loaded = [None, None]
         self.cycles += cycles + 10
 
     def test_mode(self, level):
@@ -165,7 +178,6 @@ class Case:
         self.schedule.append('release_timing')
         self.model.reset_core()
         self.model.reset_ring()
-        self.loaded = [None, None]
         self.cycles += 60
 
     def bist_enter(self):
@@ -175,12 +187,12 @@ class Case:
     def bist_check(self, sel, addr):
         self.schedule.append(f'bist_check {sel} {addr}')
         self.model.bist_write(sel, addr)
+        self.model.elapse(10, 100)
         self.cycles += 10
 
     def bist_exit(self):
         self.schedule.append('bist_exit')
         self.model.bist_exit()
-        self.loaded = [None, None]
         self.cycles += 10
 
     def finish(self):
@@ -229,7 +241,8 @@ def f2_users(rng, prbs, count, a_choices=(13,), dtx=0.0):
         odd_ncs = (12 * (ncs + 1)) % 13 - 1
         a_bits = int(rng.choice(a_choices))
         users.append(F2User(prb=(prbs[0][p], prbs[1][p]), ncs=(ncs, odd_ncs % 12), a_bits=a_bits,
-                            info=int(rng.integers(0, 1 << a_bits)), dtx=bool(rng.random() < dtx)))
+                            info=int(rng.integers(0, 1 << a_bits)), dtx=bool(rng.random() < dtx),
+                            rnti=int(rng.integers(1, 0xFFF4))))
     return users
 
 
@@ -274,8 +287,8 @@ def start(case, cfg):
 
 
 def run_subframe(case, ns, plans, latency=False, erasures=False):
-    case.desc(plans[0])
-    case.desc(plans[1])
+    case.desc(plans[0], ns)
+    case.desc(plans[1], ns + 1)
     case.slot(ns, plans[0], latency=latency)
     case.slot(ns + 1, plans[1], latency=latency, erasures=erasures)
 
@@ -427,28 +440,29 @@ def run_reset_core():
     case = Case('reset_core', 106, cfg, [
         'Core reset in the middle of the REs of even slot 2, after the results of subframe 0.',
         'The reset clears the configuration and the descriptor pages, so the ring is applied',
-        'again and both pages are reloaded (page 0 first). Odd slot 3 is then accepted as the',
-        'first slot start, its format 1 results come out and its format 2 resources give',
-        'erasures because its even slot was lost. Subframe 2 then decodes normally.',
+        'again and both pages are reloaded, each after its header (page 0 first). Odd slot 3',
+        'is then accepted as the first slot start, its format 1 results come out and its',
+        'format 2 resources give erasures because its even slot was lost. Subframe 4 then',
+        'decodes normally. The slot cut by the reset is not counted as dropped.',
     ])
     start(case, cfg)
     run_subframe(case, 0, mixed_subframe(case, f2_count=6))
     case.wait_results()
     lost = mixed_subframe(case, f2_count=6)
-    case.desc(lost[0])
-    case.desc(lost[1])
+    case.desc(lost[0], 2)
+    case.desc(lost[1], 3)
     case.comment('Reset after 250 REs of slot 2')
     case.slot(2, lost[0], count=250, idle=0)
     case.reset_core()
     case.apply()
     after = mixed_subframe(case, f2_count=6)
-    case.desc(after[0])
-    case.desc(lost[1])
+    case.desc(after[0], 4)
+    case.desc(lost[1], 3)
     case.slot(3, lost[1], erasures=True)
     case.slot(4, after[0])
     last = mixed_subframe(case, f2_count=6)
-    case.desc(last[0])
-    case.desc(after[1])
+    case.desc(last[0], 6)
+    case.desc(after[1], 5)
     case.slot(5, after[1])
     case.slot(6, last[0])
     return case.finish()
@@ -465,14 +479,14 @@ def run_reset_ring():
     ])
     start(case, cfg)
     plans = mixed_subframe(case, f2_count=6)
-    case.desc(plans[0])
-    case.desc(plans[1])
+    case.desc(plans[0], 0)
+    case.desc(plans[1], 1)
     case.slot(0, plans[0])
     case.reset_ring()
     case.slot(1, plans[1])
     plans = mixed_subframe(case, f2_count=6)
-    case.desc(plans[0])
-    case.desc(plans[1])
+    case.desc(plans[0], 2)
+    case.desc(plans[1], 3)
     case.slot(2, plans[0])
     case.ring(replace(cfg, f1_shift=3, thr_f1=200))
     case.apply(wait=False)
@@ -487,60 +501,77 @@ def run_reset_ring():
 def run_tags():
     cfg = base_config(18)
     case = Case('tags', 108, cfg, [
-        'Slot number faults at the input writer (review finding R4). Slot 2 is sent twice,',
-        'the repeat is ignored and slot 3 still pairs with slot 2. After slot 4 the slot',
-        'number jumps to 7, which is ignored, and slot 9 is then taken as a fresh start: its',
-        'format 2 resources give erasures. Slot 12 stops after 300 REs, slot 13 is taken at',
-        'once and gives erasures, slot 14 uses the page loaded for slot 12 and slot 15 pairs',
-        'with it. Every ignored or partial slot finds a loaded page that it must not use.',
+        'Slot number faults at the input writer (review finding R4) against pages tied to slot',
+        'numbers. Slot 2 is sent twice, the repeat is ignored and slot 3 still pairs with',
+        'slot 2. After slot 4 the slot number jumps to 7, which is ignored, and slot 9 is then',
+        'taken as a fresh start. Page 1 holds the page written for slot 5, which is stale for',
+        'slot 9 and is discarded at its start, so slot 9 gives no result. Slot 12 stops after',
+        '300 REs, slot 13 is taken at once and gives erasures, and slot 12 counts as dropped.',
+        'The page for slot 14 is written without waiting: its header waits until the stale',
+        'page of slot 12 is discarded at the start of slot 14, the page loads while slot 14',
+        'arrives and slot 14 uses it. Slot 15 pairs with slot 14.',
     ])
     start(case, cfg)
     run_subframe(case, 0, mixed_subframe(case, f2_count=4))
     first = mixed_subframe(case, f2_count=4)
-    case.desc(first[0])
-    case.desc(first[1])
+    case.desc(first[0], 2)
+    case.desc(first[1], 3)
     case.slot(2, first[0])
     second = mixed_subframe(case, f2_count=4)
-    case.desc(second[0])
+    case.desc(second[0], 4)
     case.comment('Repeated slot 2')
     case.slot(2, first[0])
     case.slot(3, first[1])
-    case.desc(second[1])
+    case.desc(second[1], 5)
     case.slot(4, second[0])
-    case.comment('Slot number jump to 7')
+    case.comment('Slot number jump to 7, then slot 9 against the stale page of slot 5')
     case.slot(7, second[1])
-    case.slot(9, second[1], erasures=True)
+    case.slot(9, second[1])
     run_subframe(case, 10, mixed_subframe(case, f2_count=4))
     third = mixed_subframe(case, f2_count=4)
-    case.desc(third[0])
-    case.desc(third[1])
+    case.desc(third[0], 12)
+    case.desc(third[1], 13)
     case.comment('Partial slot 12')
     case.slot(12, third[0], count=300, idle=200)
     case.slot(13, third[1], erasures=True)
-    case.slot(14, third[0])
-    case.desc(mixed_subframe(case, f2_count=4)[0])
-    case.desc(third[1])
-    case.slot(15, third[1])
+    fourth = mixed_subframe(case, f2_count=4)
+    case.comment('Page for slot 14 written while page 0 still holds the stale page of slot 12')
+    case.desc(fourth[0], 14, wait=False)
+    case.slot(14, fourth[0])
+    case.desc(fourth[1], 15)
+    case.slot(15, fourth[1])
     return case.finish()
 
 
 def run_apply_race():
     cfg = base_config(19)
     case = Case('apply_race', 109, cfg, [
-        'An apply issued after even slot 2 takes effect only at the subframe boundary after',
-        'slot 3 (review findings R5, R17, R18). The new image changes f1_shift, thr_f1 and',
-        'soft_shift, so the energies of slot 3 and the metrics of its format 2 words show',
-        'the old configuration and those of subframe 4 the new one.',
+        'An apply issued between the two slots of subframe 2, after even slot 2 and before',
+        'odd slot 3, takes effect only at the subframe boundary after slot 3 (review findings',
+        'R5, R17, R18). The new image changes f1_shift, thr_f1 and soft_shift, so the energies',
+        'of slot 3 and the metrics of its format 2 words show the old configuration and those',
+        'of subframe 4 the new one.',
+        'Subframe 2 holds 12 format 2 users at A = 13. Each takes 1,024 scoring cycles, so',
+        'its decoder works for more than 12,000 cycles after slot 3, and its words come out',
+        'about 1,050 cycles apart. The copy lands once slot 3\'s format 1 results are formed,',
+        'about 2,300 cycles after its last RE, so it lands while the decoder is still working',
+        'on most of these words, and the words still carry the old soft_shift. The bench',
+        'prints how many result words it has received when ring_busy falls. That count lies',
+        'among subframe 2\'s format 2 words (see the comment after slot 3), which shows that',
+        'the copy landed during decoding.',
     ])
     start(case, cfg)
     run_subframe(case, 0, mixed_subframe(case, f2_count=6))
-    plans = mixed_subframe(case, f2_count=6)
-    case.desc(plans[0])
-    case.desc(plans[1])
+    plans = mixed_subframe(case, f2_count=12, a_choices=(13,), f2_dtx=0.0)
+    case.desc(plans[0], 2)
+    case.desc(plans[1], 3)
     case.slot(2, plans[0])
     case.ring(replace(cfg, f1_shift=2, thr_f1=300, soft_shift=9))
     case.apply(wait=False)
     case.slot(3, plans[1])
+    first = case.expected_words - 12
+    case.comment(f'The format 2 words of subframe 2 are result words {first} to {case.expected_words - 1} '
+                 f'(counted from 0). ring_busy must fall before word {case.expected_words - 4} arrives.')
     run_subframe(case, 4, mixed_subframe(case, f2_count=6))
     return case.finish()
 
@@ -605,20 +636,200 @@ def run_test_mode():
     return case.finish()
 
 
+def run_scramble():
+    cfg = base_config(23)
+    case = Case('scramble', 113, cfg, [
+        'Format 2 users scrambled as TS 36.211 section 5.4.2 gives, each with its own RNTI.',
+        'The sequence c(0..19) of a user depends on the subframe, the cell identity and the',
+        'RNTI, and its descriptors carry c(0..9) in the even page and c(10..19) in the odd',
+        'page. Subframe 0 has 12 users in PRB 0 with A from 1 to 13, among them A = 4 with',
+        'all information bits 0. Subframe 2 has 24 users in PRBs 1 and 2 of the even slot and',
+        'PRBs 3 and 4 of the odd slot with mixed A, beside format 1 users. Subframe 4 repeats',
+        'subframe 0\'s users, whose sequences now differ. Every word must decode to the bits',
+        'that were sent.',
+    ])
+    start(case, cfg)
+    rng = case.rng
+    users = f2_users(rng, ([0], [0]), 12, (4,))
+    for number, user in enumerate(users):
+        user.a_bits = [4, 4, 1, 2, 3, 5, 6, 7, 9, 11, 12, 13][number]
+        user.info = 0 if number == 0 else int(rng.integers(0, 1 << user.a_bits))
+    run_subframe(case, 0, subframe_plans(case, users, [(f1_users(rng, 5, 1, count=10), None)],
+                                         [(f1_users(rng, 5, 1, count=10), None)]))
+    more = f2_users(rng, ([1, 2], [3, 4]), 24, tuple(range(3, 14)))
+    run_subframe(case, 2, subframe_plans(case, more, [(f1_users(rng, 0, 1, count=12), None)],
+                                         [(f1_users(rng, 0, 1, count=12), None)]))
+    for user in users:
+        user.info = int(rng.integers(0, 1 << user.a_bits))
+    run_subframe(case, 4, subframe_plans(case, users))
+    return case.finish()
+
+
+def delayed_f1_users(rng, prb, delta):
+    users = []
+    for ncs in range(delta - 1, 12, 2 * delta):
+        for noc in range(3):
+            users.append(F1User(prb, ncs, noc, kind=int(rng.choice([0, 1, 2])), bits=random_bits(rng),
+                                s_odd=int(rng.integers(0, 2)), delay=float(rng.choice([0.5, 1.0]))))
+    return users
+
+
+def run_delay():
+    cfg = base_config(24)
+    case = Case('delay', 114, cfg, [
+        'Format 1 users with one path delayed by half a tap or by one tap. A half-tap delay',
+        'splits a user over two neighbouring taps with a phase step of 11 pi / 12, which the',
+        'turned window members add up again. Subframe 0 runs at delta-shift 2 with window 2',
+        'and subframe 2 at delta-shift 3 with window 3, with users every second position of',
+        'the delta-shift grid in PRBs 0 to 3. Every user is detected with its bits.',
+        'Subframe 4 has format 2 window 2 and 6 format 2 users in PRB 0 at every second shift,',
+        'each delayed by half a tap, beside delayed format 1 users at delta-shift 2.',
+    ])
+    rng = case.rng
+    for number, delta in enumerate((2, 3)):
+        step = replace(cfg, delta_shift=delta)
+        case.comment(f'Delta-shift {delta}, window {step.window}')
+        start(case, step)
+        sides = [[(delayed_f1_users(rng, prb, delta), None) for prb in range(4)] for _ in range(2)]
+        run_subframe(case, 2 * number, subframe_plans(case, (), sides[0], sides[1]))
+    step = replace(cfg, delta_shift=2, wlen2=2)
+    case.comment('Format 2 window 2 with users delayed by half a tap')
+    start(case, step)
+    f2 = [F2User(prb=(0, 0), ncs=(2 * k, 2 * k), a_bits=int(rng.integers(4, 14)), info=0,
+                 rnti=int(rng.integers(1, 0xFFF4)), delay=0.5) for k in range(6)]
+    for user in f2:
+        user.info = int(rng.integers(0, 1 << user.a_bits))
+    sides = [[(delayed_f1_users(rng, prb, 2), None) for prb in (1, 2)] for _ in range(2)]
+    run_subframe(case, 4, subframe_plans(case, f2, sides[0], sides[1]))
+    return case.finish()
+
+
+def run_page_loss():
+    cfg = base_config(25)
+    case = Case('page_loss', 115, cfg, [
+        'One RE of odd slot 3 is lost (symbol 4, subcarrier 30 is not sent). The next RE',
+        'ends slot 3 as partial, so it gives no format 1 result, subframe 2 gives no format',
+        '2 word, and slot 3 counts as dropped. Page 1 still holds the page written for slot',
+        '3. The page for slot 5 is written without waiting: its header waits until slot 5\'s',
+        'start finds the page for slot 3 stale and discards it, then the page loads while',
+        'slot 5 arrives. Slots 4 and 5 use their own pages and pair, so no result comes from',
+        'the page of another slot. Subframe 6 runs normally.',
+    ])
+    start(case, cfg)
+    run_subframe(case, 0, mixed_subframe(case, f2_count=6))
+    plans = mixed_subframe(case, f2_count=6)
+    case.desc(plans[0], 2)
+    case.desc(plans[1], 3)
+    case.slot(2, plans[0])
+    case.comment('Slot 3 without the RE of symbol 4, subcarrier 30')
+    case.slot(3, plans[1], lost=4 * 72 + 30)
+    later = mixed_subframe(case, f2_count=6)
+    case.desc(later[0], 4)
+    case.desc(later[1], 5, wait=False)
+    case.slot(4, later[0])
+    case.slot(5, later[1])
+    run_subframe(case, 6, mixed_subframe(case, f2_count=6))
+    return case.finish()
+
+
+def prb_subframe(case, prbs, f2_count):
+    rng = case.rng
+    f2 = f2_users(rng, ([0], [0]), f2_count, tuple(range(4, 14))) if f2_count else []
+    first = 1 if f2_count else 0
+    sides = []
+    for _ in range(2):
+        sides.append([(f1_users(rng, prb, 1, count=[30, 6, 10, 8][prb % 4], dtx=0.2), None)
+                      for prb in range(first, prbs)])
+    plans = subframe_plans(case, f2, sides[0], sides[1])
+    for plan in plans:
+        for prb in range(prbs, 6):
+            plan.add_word(descriptor_word(kind=1, prb=prb, ncs=prb, noc=1, tag=case.tag()))
+    return plans
+
+
+def run_prb4():
+    cfg = replace(base_config(26), n_prb=4)
+    case = Case('prb4', 116, cfg, [
+        'Four PUCCH PRBs: a slot is 336 REs per antenna, subcarriers 0 to 47 of each',
+        'symbol. Subframes 0 and 2 hold 6 format 2 users in PRB 0 and format 1 users in PRBs',
+        '1 to 3, and the pages also list descriptors at PRBs 4 and 5, which are out of range',
+        'and give no result. The format 2 noise is the mean over the three format 1 PRBs.',
+        'Then the ring is applied with n_prb 1, and subframe 4 has 84 REs per antenna with',
+        'format 1 users in PRB 0 only and descriptors at PRBs 1 to 5 that are skipped.',
+        'Subframe 6 returns to six PRBs.',
+    ])
+    start(case, cfg)
+    run_subframe(case, 0, prb_subframe(case, 4, 6))
+    run_subframe(case, 2, prb_subframe(case, 4, 6))
+    case.comment('One PRB')
+    start(case, replace(cfg, n_prb=1))
+    run_subframe(case, 4, prb_subframe(case, 1, 0))
+    case.comment('Six PRBs')
+    start(case, replace(cfg, n_prb=6))
+    run_subframe(case, 6, mixed_subframe(case, f2_count=6))
+    return case.finish()
+
+
+def run_stall():
+    cfg = base_config(27)
+    case = Case('stall', 117, cfg, [
+        'The front end stops in symbol 3 of slot 2, and an apply is issued. It completes only',
+        'after the input time-out: 17,600 cycles after the last RE the writer drops slot 2,',
+        'counts it, and the copy takes place, so ring_busy falls then. Traffic resumes with',
+        'slot 3, which is processed with the new image (another f1_shift, thr_f1 and',
+        'soft_shift), and its format 2 resources give erasures because slot 2 was lost. The',
+        'page for slot 4 is written without waiting and loads once slot 4\'s start discards',
+        'the stale page of slot 2. Subframe 4 decodes normally with the new image.',
+        'Then the front end stops after even slot 6. An apply is issued without waiting and',
+        '18,000 idle cycles follow. The time-out makes the writer wait for any slot start,',
+        'the copy takes place and clears the even store\'s slot record, nothing counts as',
+        'dropped, slot 7 is taken as a fresh start and processed with the third image, and',
+        'its format 2 resources give erasures. Subframe 8 decodes normally.',
+    ])
+    start(case, cfg)
+    run_subframe(case, 0, mixed_subframe(case, f2_count=6))
+    plans = mixed_subframe(case, f2_count=6)
+    case.desc(plans[0], 2)
+    case.desc(plans[1], 3)
+    case.comment('Stop in symbol 3 of slot 2')
+    case.slot(2, plans[0], count=3 * 72 + 40, idle=0)
+    second = replace(cfg, f1_shift=2, thr_f1=300, soft_shift=10)
+    case.ring(second)
+    case.apply()
+    case.slot(3, plans[1], erasures=True)
+    later = mixed_subframe(case, f2_count=6)
+    case.desc(later[0], 4, wait=False)
+    case.slot(4, later[0])
+    case.desc(later[1], 5)
+    case.slot(5, later[1])
+    plans = mixed_subframe(case, f2_count=6)
+    case.desc(plans[0], 6)
+    case.desc(plans[1], 7)
+    case.comment('Stop after even slot 6')
+    case.slot(6, plans[0], idle=0)
+    case.ring(replace(second, f1_shift=1, thr_f1=240))
+    case.apply(wait=False)
+    case.idle(18000)
+    case.slot(7, plans[1], erasures=True)
+    run_subframe(case, 8, mixed_subframe(case, f2_count=6))
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
-    for word, truth in plan.entries:
-        prb = (word >> 24) & 7
+    for entry in plan.entries:
+        prb = (entry[0] >> 24) & 7
         counts[prb] = counts.get(prb, 0) + 1
         if counts[prb] <= per_prb:
-            kept.append((word, truth))
+            kept.append(entry)
     plan.entries = kept
     return plan
 
 
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
-        run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode]
+        run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode, run_scramble, run_delay, run_page_loss,
+        run_prb4, run_stall]
 
 
 def main():

@@ -84,6 +84,10 @@ PAGE_HALVES = 256
 BUFFER_WORDS = 128
 F1_PER_PRB = 36
 F2_PER_PRB = 12
+F2_PER_PAGE = 36
+SLOTS = 20
+LOOKAHEAD_SLOTS = 9
+TIMEOUT_CYCLES = 17600
 
 TYPE_F1 = 0
 TYPE_F2 = 1
@@ -138,10 +142,15 @@ class Config:
     thr_f2: int = 0
     noise_floor: int = 0
     group: tuple = (0,) * 20
+    n_prb: int = PRBS
 
     @property
     def window(self):
         return self.wlen[self.delta_shift - 1]
+
+    @property
+    def slot_res(self):
+        return SYMBOLS * 12 * self.n_prb
 
 
 def decode_ring(image):
@@ -160,6 +169,7 @@ def decode_ring(image):
         thr_f2=b[8] | (b[9] << 8),
         noise_floor=b[10] | (b[11] << 8),
         group=tuple((b[12 + ns] & 31) % 30 for ns in range(20)),
+        n_prb=((b[2] >> 1) & 7) % 7 or PRBS,
     )
 
 
@@ -167,7 +177,7 @@ def encode_ring(cfg):
     image = [0] * 32
     image[0] = (cfg.enable & 1) | ((cfg.delta_shift & 3) << 1)
     image[1] = cfg.cell_id & 0xFF
-    image[2] = (cfg.cell_id >> 8) & 1
+    image[2] = ((cfg.cell_id >> 8) & 1) | ((cfg.n_prb & 7) << 1)
     image[3] = (cfg.wlen[0] & 3) | ((cfg.wlen[1] & 3) << 2) | ((cfg.wlen[2] & 3) << 4) | ((cfg.wlen2 & 3) << 6)
     image[4] = (cfg.in_shift & 7) | ((cfg.f1_shift & 7) << 3)
     image[5] = (cfg.f2_shift & 7) | ((cfg.soft_shift & 31) << 3)
@@ -260,8 +270,20 @@ def window_sum(values, width):
     return sum(np.roll(values, i, axis=-1) for i in range(width))
 
 
+def rotate_member(v, i):
+    if i == 0:
+        return v
+    cr, ci = (int(c) for c in COEFF[:, (11 * i) % 24])
+    return np.stack([rnd(v[0] * cr - v[1] * ci, 8), rnd(v[0] * ci + v[1] * cr, 8)])
+
+
+# Turn member i back by the phase step of a fractional delay before the sum
+def window_rotated(values, width):
+    return sum(rotate_member(np.roll(values, i, axis=-1), i) for i in range(width))
+
+
 def window_scale(values, width, shift):
-    return sat(rnd(window_sum(values, width), shift), 12)
+    return sat(rnd(window_rotated(values, width), shift), 12)
 
 
 # Noise
@@ -287,15 +309,16 @@ def transform(block, u, ncs, cfg):
     return dft12(derotate(block, u, ncs, cfg.in_shift))
 
 
+# Window each symbol's taps before despreading, and take the noise from the plain taps
 def lane_f1(block, u, ncs, cfg):
     t = transform(block, u, ncs, cfg)
-    dd = despread_data(t)
-    rr = despread_dmrs(t)
-    w = cfg.window
+    tw = window_rotated(t, cfg.window)
+    dd = despread_data(tw)
+    rr = despread_dmrs(tw)
     return F1Values(
-        data=window_scale(dd[:, :3, :], w, cfg.f1_shift),
-        channel=window_scale(rr, w, cfg.f1_shift),
-        noise=noise_f1(dd, cfg.f1_shift),
+        data=sat(rnd(dd[:, :3, :], cfg.f1_shift), 12),
+        channel=sat(rnd(rr, cfg.f1_shift), 12),
+        noise=noise_f1(despread_data(t), cfg.f1_shift),
     )
 
 
@@ -351,8 +374,8 @@ def rm_encode(info_bits):
     return list((RM_BASIS[:, :len(a)] @ a) & 1)
 
 
-def rm_decode(sb, a_bits):
-    metrics = (1 - 2 * rm_codewords(a_bits)) @ np.array(sb, dtype=np.int64)
+def rm_decode(sb, a_bits, scramble=(0,) * 20):
+    metrics = (1 - 2 * (rm_codewords(a_bits) ^ np.array(scramble, dtype=np.int64))) @ np.array(sb, dtype=np.int64)
     best = int(np.argmax(metrics))
     return best, int(metrics[best])
 
@@ -370,11 +393,19 @@ class Descriptor:
     noc: int
     a_bits: int
     tag: int
+    scr: int = 0
 
 
-def descriptor_word(last=0, fmt2=0, kind=0, s_odd=0, prb=0, ncs=0, noc=0, a_bits=0, tag=0):
-    return ((last & 1) << 31) | ((fmt2 & 1) << 30) | ((kind & 3) << 28) | ((s_odd & 1) << 27) \
+def descriptor_word(last=0, fmt2=0, kind=0, s_odd=0, prb=0, ncs=0, noc=0, a_bits=0, tag=0, scr=0):
+    word = ((last & 1) << 31) | ((fmt2 & 1) << 30) | ((kind & 3) << 28) | ((s_odd & 1) << 27) \
         | ((prb & 7) << 24) | ((ncs & 15) << 20) | ((noc & 3) << 18) | ((a_bits & 15) << 14) | (tag & 0xFF)
+    if fmt2:
+        word |= ((scr & 0x3F) << 8) | (((scr >> 6) & 3) << 18) | (((scr >> 8) & 3) << 28)
+    return word
+
+
+def scr_field(word):
+    return ((word >> 8) & 0x3F) | (((word >> 18) & 3) << 6) | (((word >> 28) & 3) << 8)
 
 
 def parse_descriptor(index, word):
@@ -389,6 +420,7 @@ def parse_descriptor(index, word):
         noc=(word >> 18) & 3,
         a_bits=(word >> 14) & 15,
         tag=word & 0xFF,
+        scr=scr_field(word) if (word >> 30) & 1 else 0,
     )
 
 
@@ -418,22 +450,22 @@ class Walk:
     skipped: list = field(default_factory=list)
 
 
-def out_of_range(d):
-    if d.prb > 5 or d.ncs > 11:
+def out_of_range(d, n_prb):
+    if d.prb >= n_prb or d.ncs > 11:
         return True
     if d.fmt2:
         return d.a_bits == 0 or d.a_bits > 13
     return d.noc == 3
 
 
-def walk_descriptors(words):
+def walk_descriptors(words, n_prb=PRBS):
     walk = Walk()
     counts = [0] * PRBS
     seen = [False] * PRBS
     previous_prb = 0
     for index, word in enumerate(words):
         d = parse_descriptor(index, word)
-        if out_of_range(d) or d.prb < previous_prb:
+        if out_of_range(d, n_prb) or d.prb < previous_prb:
             walk.skipped.append(d)
             continue
         previous_prb = d.prb
@@ -492,6 +524,7 @@ class Store:
         self.values = np.zeros((ANTENNAS, 2, PAGE_HALVES, 2), dtype=np.int64)
         self.valid = np.zeros((ANTENNAS, 2, PAGE_HALVES), dtype=bool)
         self.slot = [None, None]
+        self.even_scr = [None] * F2_PER_PAGE
 
     def write(self, ant, page, half, value):
         self.values[ant, page, half] = value
@@ -522,11 +555,14 @@ class SlotOutcome:
 
 def process_slot(ns, grid, cfg, words, store):
     page = ns & 1
-    walk = walk_descriptors(words)
+    walk = walk_descriptors(words, cfg.n_prb)
     u = cfg.group[ns]
     ncs = slot_ncs(cfg.cell_id, ns)
     out = SlotOutcome(words=[], prb_noise=[], walk=walk, decisions={})
-    for prb in range(PRBS):
+    if page == 0:
+        for res in walk.f2:
+            store.even_scr[res.position] = res.desc.scr
+    for prb in range(cfg.n_prb):
         block = grid[:, :, :, 12 * prb:12 * prb + 12]
         if walk.prb_fmt2[prb]:
             store_f2_prb(prb, block, u, ncs, cfg, walk, store, page)
@@ -597,7 +633,11 @@ def decode_subframe(ns, walk, prb_noise, cfg, store):
                       for ant in range(ANTENNAS)])
         sb, energy = soft_bits(v[0], v[1], cfg.soft_shift)
         detected = int(256 * energy > cfg.thr_f2 * n2)
-        bits, metric = rm_decode(sb, d.a_bits)
+        even = store.even_scr[res.position]
+        if even is None:
+            raise ModelError(f'scrambling of even format 2 resource {res.position} read before written')
+        scramble = [(even >> j) & 1 for j in range(10)] + [(d.scr >> j) & 1 for j in range(10)]
+        bits, metric = rm_decode(sb, d.a_bits, scramble)
         words.append(f2_word(ns, d, detected, bits, metric))
         decisions[d.index] = (detected, bits)
     return words, decisions
@@ -609,37 +649,50 @@ class Writer:
         self.resync()
 
     def resync(self):
-        self.waiting = True
-        self.partial = False
+        self.state = 'any'
         self.last_slot = None
-        self.completed_since_resync = None
+        self.quiet = (0, 0)
 
-    def feed(self, ns, count):
-        if self.partial:
-            self.resync()
-        if ns > 19:
-            self.resync()
-            return 'fault'
-        if not self.waiting and ns != (self.last_slot + 1) % 20:
-            self.resync()
-            return 'ignored'
-        if count < SLOT_RES:
-            self.resync()
-            self.partial = True
-            return 'partial'
-        self.waiting = False
-        self.last_slot = ns
-        self.completed_since_resync = ns
-        return 'complete'
+    def successor(self):
+        return (self.last_slot + 1) % SLOTS
 
     def at_boundary(self):
-        if self.partial:
-            return False
-        return self.completed_since_resync is None or self.completed_since_resync % 2 == 1
+        return self.state == 'any' or (self.state == 'next' and self.last_slot % 2 == 1)
+
+
+# Descriptor page
+@dataclass
+class Page:
+    number: int
+    words: list
+
+    @property
+    def parity(self):
+        return self.number & 1
+
+
+def stale(number, ns):
+    if number >= SLOTS:
+        return True
+    return number != ns and not 1 <= (number - ns) % SLOTS <= LOOKAHEAD_SLOTS
+
+
+def split_header_pages(words):
+    pages = []
+    position = 0
+    while position < len(words):
+        header = words[position] & 31
+        complete, _ = split_pages(words[position + 1:])
+        if not complete:
+            raise ModelError('descriptor page without its end word')
+        pages.append(Page(header, complete[0]))
+        position += 1 + len(complete[0])
+    return pages
 
 
 # Whole detector
 UNCERTAIN = 'uncertain'
+TIMEOUT_MARGIN = 100
 
 
 class Detector:
@@ -650,8 +703,7 @@ class Detector:
         self.writer = Writer()
         self.store = Store()
         self.pages = [None, None]
-        self.write_page = 0
-        self.partial_words = []
+        self.held = None
         self.ready = True
         self.buffered = 0
         self.dropped = 0
@@ -667,27 +719,76 @@ class Detector:
         self.pending = True
         self.try_copy()
         if wait and self.pending:
-            raise ModelError('blocking apply cannot complete before the next subframe boundary')
+            # Let the input time-out end the wait, because the front end is idle during a blocking apply.
+            low, high = self.writer.quiet
+            self.writer.quiet = (max(low, TIMEOUT_CYCLES + TIMEOUT_MARGIN), max(high, TIMEOUT_CYCLES + TIMEOUT_MARGIN))
+            self.settle()
+        if wait and self.pending:
+            raise ModelError('blocking apply cannot complete')
 
     def try_copy(self):
         if self.pending and self.writer.at_boundary():
             self.config = UNCERTAIN if self.pending == UNCERTAIN else decode_ring(self.image)
             self.pending = None
+            self.store.slot[0] = None
 
     def reset_ring(self):
         if self.pending:
             self.pending = UNCERTAIN
 
+    # Input time-out
+    def elapse(self, cycles, bound=None):
+        low, high = self.writer.quiet
+        self.writer.quiet = (low + cycles, high + (cycles if bound is None else bound))
+
+    def idle(self, cycles):
+        self.elapse(cycles)
+        self.settle()
+
+    def settle(self, next_slot=None):
+        writer = self.writer
+        if writer.state == 'any':
+            return
+        low, high = writer.quiet
+        if low >= TIMEOUT_CYCLES + TIMEOUT_MARGIN:
+            if writer.state == 'receive':
+                self.count_drop()
+            writer.resync()
+            self.try_copy()
+            return
+        if high < TIMEOUT_CYCLES - TIMEOUT_MARGIN:
+            return
+        sensitive = writer.state == 'receive' or (self.pending and writer.last_slot % 2 == 0) \
+            or (next_slot is not None and next_slot != writer.successor())
+        if sensitive:
+            raise ModelError(f'input time-out after {low} to {high} quiet cycles is too close to call')
+
     # Descriptor table
-    def desc(self, words):
-        for word in words:
-            if self.pages[self.write_page] is not None:
-                raise ModelError(f'descriptor page {self.write_page} is still loaded')
-            self.partial_words.append(word)
-            if (word >> 31) & 1 or len(self.partial_words) == PAGE_WORDS:
-                self.pages[self.write_page] = self.partial_words
-                self.partial_words = []
-                self.write_page ^= 1
+    def desc(self, words, wait=True):
+        if self.held is not None:
+            raise ModelError('descriptor page written while another page waits for its header')
+        pages = split_header_pages(words)
+        for number, page in enumerate(pages):
+            if self.pages[page.parity] is None:
+                self.pages[page.parity] = page
+            elif not wait and number == len(pages) - 1:
+                self.held = page
+            else:
+                raise ModelError(f'descriptor page {page.parity} is still loaded')
+
+    def free_page(self, parity):
+        self.pages[parity] = None
+        if self.held is not None and self.held.parity == parity:
+            self.pages[parity] = self.held
+            self.held = None
+            return True
+        return False
+
+    def discard_stale(self, ns):
+        page = self.pages[ns & 1]
+        if page is not None and stale(page.number, ns):
+            return self.free_page(ns & 1)
+        return False
 
     # Result buffer
     def set_ready(self, level):
@@ -708,14 +809,17 @@ class Detector:
         if not words:
             return []
         if not self.room_for(len(words)):
-            self.dropped += 1
-            self.dropped_total += 1
-            self.flush_status()
+            self.count_drop()
             return []
         if not self.ready:
             self.buffered += len(words)
         self.flush_status()
         return words
+
+    def count_drop(self):
+        self.dropped += 1
+        self.dropped_total += 1
+        self.flush_status()
 
     def flush_status(self):
         if self.dropped and self.buffered < BUFFER_WORDS:
@@ -724,54 +828,93 @@ class Detector:
             self.dropped = 0
 
     # Slots
-    def slot(self, ns, grid, count=SLOT_RES):
-        result = self.writer.feed(ns, count)
-        if result != 'complete':
+    def slot(self, ns, grid, count=None, lost=False, gap=0):
+        writer = self.writer
+        self.settle(ns)
+        ended = writer.state == 'receive'
+        if ns >= SLOTS:
+            state = 'fault'
+        elif writer.state == 'next' and ns != writer.successor():
+            state = 'ignored'
+        else:
+            state = 'accepted'
+        if ended:
+            self.count_drop()
+        if state != 'accepted':
+            writer.resync()
+            writer.quiet = (gap, gap)
             self.try_copy()
-            return result, None, []
+            return state, None, []
         if self.config == UNCERTAIN:
-            raise ModelError('slot processed while the configuration is uncertain')
+            raise ModelError('slot started while the configuration is uncertain')
         cfg = self.config
-        page = ns & 1
-        words = self.pages[page]
-        if not cfg.enable or words is None:
-            self.pages[page] = None
+        full = cfg.slot_res
+        count = full if count is None else count
+        if count > full or (lost and count != full - 1):
+            raise ModelError(f'slot {ns} of {count} REs does not fit {full} REs')
+        writer.state = 'receive'
+        writer.last_slot = None
+        writer.quiet = (gap, gap)
+        if self.discard_stale(ns):
+            page = self.pages[ns & 1]
+            if page.number == ns and len(page.words) + 40 > count * (1 + gap):
+                raise ModelError(f'page for slot {ns} may not be loaded before the slot completes')
+        if lost:
+            self.count_drop()
+            writer.resync()
+            writer.quiet = (gap, gap)
+            self.try_copy()
+            return 'lost', None, []
+        if count < full:
+            return 'partial', None, []
+        writer.state = 'next'
+        writer.last_slot = ns
+        return self.complete(ns, grid, cfg)
+
+    def complete(self, ns, grid, cfg):
+        parity = ns & 1
+        page = self.pages[parity]
+        if page is None or page.number != ns or not cfg.enable:
+            if page is not None and (page.number == ns or stale(page.number, ns)):
+                self.free_page(parity)
             self.try_copy()
             return 'released', None, []
-        outcome = process_slot(ns, grid, cfg, words, self.store)
-        self.pages[page] = None
+        outcome = process_slot(ns, grid, cfg, page.words, self.store)
         delivered = self.deliver(outcome.words)
         f2 = {}
-        if page == 1:
+        if parity == 1:
             f2_words, f2 = decode_subframe(ns, outcome.walk, outcome.prb_noise, cfg, self.store)
             delivered = delivered + self.deliver(f2_words)
+        self.free_page(parity)
         outcome.decisions.update({('f2', key): value for key, value in f2.items()})
         self.try_copy()
         return 'complete', outcome, delivered
 
     # Resets and BIST
+    def check_no_held_page(self, event):
+        if self.held is not None:
+            raise ModelError(f'{event} while a descriptor page waits for its header')
+
     def reset_core(self):
+        self.check_no_held_page('core reset')
         self.config = ZERO_CONFIG
         self.writer.resync()
         self.pages = [None, None]
-        self.write_page = 0
-        self.partial_words = []
         self.buffered = 0
         self.dropped = 0
         self.store.slot = [None, None]
         self.try_copy()
 
     def bist_enter(self):
-        if self.writer.partial:
-            self.writer.resync()
+        self.writer.resync()
+        self.try_copy()
 
     def bist_write(self, sel, addr):
         if 8 <= sel <= 11:
             self.store.invalidate_entry(sel - 8, addr & 0xFF)
 
     def bist_exit(self):
-        if self.write_page != 0 or self.partial_words:
-            raise ModelError('BIST exit with the descriptor write page not at page 0')
+        self.check_no_held_page('BIST exit')
         self.writer.resync()
         self.pages = [None, None]
         self.buffered = 0

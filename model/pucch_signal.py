@@ -5,7 +5,7 @@ from dataclasses import dataclass, field
 import numpy as np
 
 from pucch_model import (ANTENNAS, F1_DATA_SYMBOLS, F1_DMRS_SYMBOLS, F2_DATA_SYMBOLS, F2_DMRS_SYMBOLS, PHI,
-                         SUBCARRIERS, SYMBOLS, descriptor_word, ncs_cell, rm_encode)
+                         SUBCARRIERS, SYMBOLS, descriptor_word, gold_sequence, ncs_cell, rm_encode)
 
 
 @dataclass
@@ -19,6 +19,7 @@ class F1User:
     dtx: bool = False
     taps: int = 1
     gain: float = 1.0
+    delay: float = 0.0
 
 
 @dataclass
@@ -29,9 +30,30 @@ class F2User:
     info: int
     dtx: bool = False
     taps: int = 1
+    rnti: int = None
+    delay: float = 0.0
 
     def coded_bits(self):
         return rm_encode([(self.info >> i) & 1 for i in range(self.a_bits)])
+
+    def scrambling(self, ns, cell_id):
+        if self.rnti is None:
+            return [0] * 20
+        return scrambling_sequence(ns, cell_id, self.rnti)
+
+    def scr_field(self, ns, cell_id):
+        sequence = self.scrambling(ns, cell_id)[10 * (ns & 1):10 * (ns & 1) + 10]
+        return sum(bit << i for i, bit in enumerate(sequence))
+
+
+# Format 2 scrambling of TS 36.211 section 5.4.2
+def scrambling_sequence(ns, cell_id, rnti):
+    c_init = ((ns // 2 + 1) * (2 * cell_id + 1) << 16) + rnti
+    return [int(bit) for bit in gold_sequence(c_init, 20)]
+
+
+def scr_bits(scr):
+    return ((scr & 0x3F) << 8) | (((scr >> 6) & 3) << 18) | (((scr >> 8) & 3) << 28)
 
 
 @dataclass
@@ -57,8 +79,8 @@ def qpsk(b0, b1):
     return ((1 - 2 * b0) + 1j * (1 - 2 * b1)) / np.sqrt(2)
 
 
-def f2_symbols(user, parity):
-    coded = user.coded_bits()
+def f2_symbols(user, parity, ns=0, cell_id=0):
+    coded = [bit ^ c for bit, c in zip(user.coded_bits(), user.scrambling(ns, cell_id))]
     return [qpsk(coded[10 * parity + 2 * i], coded[10 * parity + 2 * i + 1]) for i in range(5)]
 
 
@@ -74,7 +96,7 @@ def shifted_sequence(u, cell_id, ns, l, ncs):
 
 
 # Channel
-def channel_response(rng, taps, channel):
+def channel_response(rng, taps, channel, delay=0.0):
     powers = np.array([1.0] + [channel.delay_power] * (taps - 1))
     powers = powers / powers.sum()
     if channel.fading:
@@ -84,7 +106,7 @@ def channel_response(rng, taps, channel):
         phases = np.exp(2j * np.pi * rng.random((ANTENNAS, taps)))
         gains = np.sqrt(powers)[None, :] * phases
     n = np.arange(12)
-    ramp = np.exp(-2j * np.pi * np.outer(np.arange(taps), n) / 12)
+    ramp = np.exp(-2j * np.pi * np.outer(np.arange(taps) + delay, n) / 12)
     return gains @ ramp
 
 
@@ -104,8 +126,9 @@ def f1_prb_slot(user, u, cell_id, ns):
 def f2_prb_slot(user, parity, u, cell_id, ns):
     out = np.zeros((SYMBOLS, 12), dtype=complex)
     ncs = user.ncs[parity]
+    symbols = f2_symbols(user, parity, ns, cell_id)
     for i, l in enumerate(F2_DATA_SYMBOLS):
-        out[l] = f2_symbols(user, parity)[i] * shifted_sequence(u, cell_id, ns, l, ncs)
+        out[l] = symbols[i] * shifted_sequence(u, cell_id, ns, l, ncs)
     for l in F2_DMRS_SYMBOLS:
         out[l] = shifted_sequence(u, cell_id, ns, l, ncs)
     return out
@@ -119,14 +142,14 @@ def slot_grid_float(ns, cfg, f1_users, f2_users, rng, channel):
     for user in f1_users:
         if user.dtx:
             continue
-        h = channel_response(rng, user.taps, channel)
+        h = channel_response(rng, user.taps, channel, user.delay)
         signal = f1_prb_slot(user, u, cfg.cell_id, ns)
         cols = slice(12 * user.prb, 12 * user.prb + 12)
         grid[:, :, cols] += user.gain * channel.level * h[:, None, :] * signal[None, :, :]
     for user in f2_users:
         if user.dtx:
             continue
-        h = channel_response(rng, user.taps, channel)
+        h = channel_response(rng, user.taps, channel, user.delay)
         signal = f2_prb_slot(user, parity, u, cfg.cell_id, ns)
         prb = user.prb[parity]
         cols = slice(12 * prb, 12 * prb + 12)
@@ -148,10 +171,10 @@ def slot_grid(ns, cfg, f1_users, f2_users, rng, channel):
 
 
 # RE file lines
-def re_lines(ns, grid):
+def re_lines(ns, grid, n_prb=6):
     lines = []
     for l in range(SYMBOLS):
-        for sc in range(SUBCARRIERS):
+        for sc in range(12 * n_prb):
             word = 0
             for ant in range(ANTENNAS):
                 i = int(grid[0, ant, l, sc]) & 0xFFFF
@@ -167,6 +190,7 @@ class SlotPlan:
     f1_users: list = field(default_factory=list)
     f2_users: list = field(default_factory=list)
     entries: list = field(default_factory=list)
+    keep_order: bool = False
 
     def add_f1(self, user, kind=None, tag=0, expect=True):
         kind = user.kind if kind is None else kind
@@ -176,30 +200,33 @@ class SlotPlan:
             truth = (0, 0, 0)
             if not user.dtx:
                 truth = (1, user.bits[0] if kind in (1, 2) else 0, user.bits[1] if kind == 2 else 0)
-        self.entries.append((word, truth))
+        self.entries.append((word, truth, None))
 
     def add_f2(self, user, parity, tag=0):
         word = descriptor_word(fmt2=1, prb=user.prb[parity], ncs=user.ncs[parity], a_bits=user.a_bits, tag=tag)
         truth = None
         if parity == 1:
             truth = (0, None) if user.dtx else (1, user.info)
-        self.entries.append((word, truth))
+        self.entries.append((word, truth, user))
 
     def add_word(self, word, truth=None):
-        self.entries.append((word, truth))
-
-    keep_order: bool = False
+        self.entries.append((word, truth, None))
 
     def ordered(self):
         if self.keep_order:
             return list(self.entries)
         return sorted(self.entries, key=lambda entry: (entry[0] >> 24) & 7)
 
-    def words(self):
-        words = [word for word, _ in self.ordered()]
+    # Add the scrambling field of the slot to format 2 words
+    def words(self, ns=0, cell_id=0):
+        words = []
+        for word, _, user in self.ordered():
+            if user is not None:
+                word |= scr_bits(user.scr_field(ns, cell_id))
+            words.append(word)
         if words and len(words) < 128:
             words[-1] |= 1 << 31
         return words
 
     def truths(self):
-        return {index: truth for index, (_, truth) in enumerate(self.ordered())}
+        return {index: truth for index, (_, truth, _) in enumerate(self.ordered())}

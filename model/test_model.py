@@ -1,11 +1,12 @@
 # Model self-check
 
 import sys
+from dataclasses import replace
 
 import numpy as np
 
 import pucch_model as pm
-from pucch_signal import Channel, F1User, F2User, SlotPlan, slot_grid
+from pucch_signal import Channel, F1User, F2User, SlotPlan, re_lines, slot_grid
 
 RESULTS = {'passed': 0, 'failed': 0}
 
@@ -13,7 +14,7 @@ RESULTS = {'passed': 0, 'failed': 0}
 def check(name, condition, detail=''):
     if condition:
         RESULTS['passed'] += 1
-        print(f'pass {name}')
+        print(f'PASS {name}')
     else:
         RESULTS['failed'] += 1
         print(f'FAIL {name} {detail}')
@@ -196,12 +197,16 @@ def test_walk():
 
 # Input writer
 def test_writer():
-    writer = pm.Writer()
-    got = [writer.feed(ns, count) for ns, count in ((4, 504), (4, 504), (5, 504), (6, 504), (9, 504), (12, 504),
-                                                    (13, 100), (7, 504), (8, 504))]
-    expected = ['complete', 'ignored', 'complete', 'complete', 'ignored', 'complete', 'partial', 'complete',
-                'complete']
+    detector = pm.Detector()
+    detector.ring(pm.encode_ring(pm.Config(enable=1)))
+    detector.apply()
+    grid = np.zeros((2, pm.ANTENNAS, pm.SYMBOLS, pm.SUBCARRIERS), dtype=np.int64)
+    got = [detector.slot(ns, grid, count)[0] for ns, count in ((4, 504), (4, 504), (5, 504), (6, 504), (9, 504),
+                                                                (12, 504), (13, 100), (7, 504), (8, 504))]
+    expected = ['released', 'ignored', 'released', 'released', 'ignored', 'released', 'partial', 'released',
+                'released']
     check('writer repeat, jump and partial slot', got == expected, got)
+    check('writer partial slot ended by a slot start counted', detector.dropped_total == 1, detector.dropped_total)
 
 
 # Result words
@@ -230,10 +235,236 @@ def test_constellation():
         check(f'1b decision for {bits[0]}{bits[1]}', (b0, b1) == bits, (b0, b1))
 
 
+
+# Behaviour checks of the descriptor, window, input and ring changes
+def behaviour_config(seed, **changes):
+    rng = np.random.default_rng(seed)
+    cfg = pm.Config(enable=1, delta_shift=1, cell_id=int(rng.integers(0, 504)), wlen=(1, 2, 3), wlen2=1,
+                    in_shift=4, f1_shift=1, soft_shift=11, thr_f1=256, thr_f2=768, noise_floor=56,
+                    group=tuple(int(u) for u in rng.integers(0, 30, 20)))
+    return replace(cfg, **changes)
+
+
+def f2_subframe(cfg, ns, users, rng, channel):
+    store = pm.Store()
+    for slot in (ns, ns + 1):
+        plan = SlotPlan()
+        plan.f2_users = users
+        for user in users:
+            plan.add_f2(user, slot & 1)
+        grid = slot_grid(slot, cfg, [], users, rng, channel)
+        outcome = pm.process_slot(slot, grid, cfg, plan.words(slot, cfg.cell_id), store)
+    _, decisions = pm.decode_subframe(ns + 1, outcome.walk, outcome.prb_noise, cfg, store)
+    truths = plan.truths()
+    return {index: (decision, truths[index]) for index, decision in decisions.items()}
+
+
+def test_c1_scrambling():
+    rng = np.random.default_rng(41)
+    cfg = behaviour_config(41)
+    channel = Channel(snr_db=30)
+    for label, infos in (('information bits 0', [0] * 6), ('random bits', [int(v) for v in rng.integers(0, 16, 6)])):
+        users = [F2User((1, 1), (2 * k, (2 * k + 5) % 12), 4, infos[k], rnti=int(rng.integers(1, 65524)))
+                 for k in range(6)]
+        got = f2_subframe(cfg, 4, users, rng, channel)
+        wrong = {i: pair for i, pair in got.items() if pair[0] != pair[1]}
+        check(f'R19 scrambled format 2, A = 4, {label}, decoded to its bits', len(got) == 6 and not wrong, wrong)
+    users = [F2User((0, 0), (k, (k + 3) % 12), int(rng.choice([6, 11, 13])), 0, rnti=int(rng.integers(1, 65524)))
+             for k in range(4)]
+    for user in users:
+        user.info = int(rng.integers(0, 1 << user.a_bits))
+    got = f2_subframe(cfg, 8, users, rng, channel)
+    wrong = {i: pair for i, pair in got.items() if pair[0] != pair[1]}
+    check('R19 scrambled format 2, A = 6 to 13, decoded to its bits', len(got) == 4 and not wrong, wrong)
+
+
+def delayed_users(seed):
+    rng = np.random.default_rng(seed)
+    cfg = behaviour_config(42, delta_shift=2)
+    channel = Channel(snr_db=6)
+    decisions = []
+    for ns in range(4, 10):
+        plan = SlotPlan()
+        for noc in range(3):
+            user = F1User(noc + 1, int(rng.integers(0, 12)), noc, kind=2, bits=random_pair(rng), delay=0.5)
+            plan.f1_users.append(user)
+            plan.add_f1(user)
+        grid = slot_grid(ns, cfg, plan.f1_users, [], rng, channel)
+        outcome = pm.process_slot(ns, grid, cfg, plan.words(), pm.Store())
+        truths = plan.truths()
+        decisions += [(ns, i, d, truths[i]) for i, d in outcome.decisions.items()]
+    return decisions
+
+
+def test_c2_window_phase():
+    wrong = [entry for entry in delayed_users(42) if entry[2] != entry[3]]
+    check('R20 format 1b delayed by half a tap, window 2, 6 dB, 18 users detected with their bits', not wrong, wrong)
+
+    # Repeat with the members summed unturned
+    turn = pm.rotate_member
+    pm.rotate_member = lambda v, i: v
+    try:
+        plain = delayed_users(42)
+    finally:
+        pm.rotate_member = turn
+    missed = [entry for entry in plain if entry[2][0] == 0]
+    check('R20 same users without the turn reported DTX', len(missed) == len(plain), len(missed))
+
+
+def random_pair(rng):
+    return tuple(int(bit) for bit in rng.integers(0, 2, 2))
+
+
+def page_words(ns, plan):
+    return [ns] + plan.words(ns)
+
+
+def f1_plan(prbs, rng, delta=1):
+    plan = SlotPlan()
+    for prb in prbs:
+        for ncs in range(0, 12, 3 * delta):
+            user = F1User(prb, ncs, int(rng.integers(0, 3)), kind=1, bits=(int(rng.integers(0, 2)), 0))
+            plan.f1_users.append(user)
+            plan.add_f1(user)
+    return plan
+
+
+def test_c5_prbs():
+    rng = np.random.default_rng(45)
+    cfg = behaviour_config(45, n_prb=4)
+    image = pm.encode_ring(cfg)
+    check('R23 ring byte 2 bits 3:1 carry n_prb', (image[2] >> 1) & 7 == 4 and pm.decode_ring(image).n_prb == 4)
+    check('R23 n_prb field 0 and 7 read as 6', pm.decode_ring([0] * 32).n_prb == 6
+          and pm.decode_ring([0, 0, 14] + [0] * 29).n_prb == 6)
+    plan = f1_plan((0, 3), rng)
+    plan.add_word(pm.descriptor_word(prb=4, ncs=0), None)
+    grid = slot_grid(6, cfg, plan.f1_users, [], rng, Channel())
+    detector = pm.Detector()
+    detector.ring(image)
+    detector.apply()
+    detector.desc(page_words(6, plan))
+    state, outcome, words = detector.slot(6, grid, 336)
+    truths = plan.truths()
+    wrong = [i for i, d in outcome.decisions.items() if d != truths[i]] if outcome else ['no outcome']
+    check('R23 slot of 336 REs per antenna at n_prb 4 completes with its results',
+          state == 'complete' and len(words) == 8 and not wrong, (state, len(words), wrong))
+    check('R23 descriptor at PRB 4 skipped at n_prb 4', outcome is not None and len(outcome.walk.skipped) == 1)
+    check('R23 noise over the four format 1 PRBs', outcome is not None and len(outcome.prb_noise) == 4)
+    check('R23 RE lines of a slot at n_prb 4', len(re_lines(6, grid, 4)) == 336)
+
+
+def test_c3_pages():
+    rng = np.random.default_rng(43)
+    cfg = behaviour_config(43)
+    channel = Channel()
+    plans = {ns: f1_plan((ns % 3,), rng) for ns in range(2, 8)}
+    grids = {ns: slot_grid(ns, cfg, plans[ns].f1_users, [], rng, channel) for ns in plans}
+    detector = pm.Detector()
+    detector.ring(pm.encode_ring(cfg))
+    detector.apply()
+    detector.desc(page_words(2, plans[2]))
+    detector.desc(page_words(3, plans[3]))
+    got = {}
+    for ns, count, lost in ((2, 504, False), (3, 503, True), (4, 504, False), (5, 504, False)):
+        if ns == 4:
+            detector.desc(page_words(4, plans[4]))
+            detector.desc(page_words(5, plans[5]), wait=False)
+        got[ns] = detector.slot(ns, grids[ns], count, lost=lost)
+    own = {ns: pm.process_slot(ns, grids[ns], cfg, plans[ns].words(ns), pm.Store()).words for ns in plans}
+    print(f'  slot states {[(ns, state, len(words)) for ns, (state, _, words) in got.items()]}')
+    check('R21 slots after a lost RE use their own pages', got[2][2] == own[2] and got[4][2] == own[4]
+          and got[5][2] == own[5])
+    check('R21 stale page of the lost odd slot discarded at the next odd slot start', detector.pages[1] is None)
+    check('R21 lost slot counted as dropped', detector.dropped_total == 1, detector.dropped_total)
+    detector.desc(page_words(6, plans[6]))
+    detector.desc(page_words(9, plans[7]))
+    _, _, words = detector.slot(6, grids[6])
+    check('R21 page numbered for its slot used', words == own[6])
+    _, _, words = detector.slot(7, grids[7])
+    check('R21 page for a later slot stays loaded', not words and detector.pages[1] is not None)
+    detector.slot(8, grids[2])
+    detector.slot(9, grids[3])
+    check('R21 page used by its slot after waiting', detector.pages[1] is None)
+    detector.desc([23] + plans[3].words(3))
+    detector.slot(10, grids[2])
+    detector.slot(11, grids[3], 100)
+    check('R21 header number above 19 stale at the next slot start of its parity', detector.pages[1] is None)
+
+
+def signed(value, bits):
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def test_c4_copy_timing():
+    rng = np.random.default_rng(44)
+    cfg = behaviour_config(44)
+    users = [F2User((1, 1), (k, k), 13, int(rng.integers(0, 8192)), rnti=100 + k) for k in range(4)]
+    detector = pm.Detector()
+    detector.ring(pm.encode_ring(cfg))
+    detector.apply()
+    for ns in (2, 3):
+        plan = SlotPlan()
+        plan.f2_users = users
+        for user in users:
+            plan.add_f2(user, ns & 1)
+        detector.desc([ns] + plan.words(ns, cfg.cell_id))
+    detector.slot(2, slot_grid(2, cfg, [], users, rng, Channel()))
+    detector.ring(pm.encode_ring(replace(cfg, soft_shift=9)))
+    detector.apply(wait=False)
+    check('R22 apply after an even slot waits for the subframe boundary', detector.config.soft_shift == 11)
+    _, _, words = detector.slot(3, slot_grid(3, cfg, [], users, rng, Channel()))
+    metrics = [signed((word >> 8) & 0x1FFF, 13) for word in words if word >> 62 == 1]
+    check('R22 copy after the odd slot, its decoder keeps the old configuration',
+          detector.config.soft_shift == 9 and len(metrics) == 4 and max(abs(m) for m in metrics) < 1000, metrics)
+
+
+def test_c6_timeout():
+    rng = np.random.default_rng(46)
+    cfg = behaviour_config(46)
+    new = replace(cfg, thr_f1=300, f1_shift=2)
+    plans = {ns: f1_plan((1,), rng) for ns in range(2, 6)}
+    grids = {ns: slot_grid(ns, cfg, plans[ns].f1_users, [], rng, Channel()) for ns in plans}
+    detector = pm.Detector()
+    detector.ring(pm.encode_ring(cfg))
+    detector.apply()
+    detector.desc(page_words(2, plans[2]))
+    detector.desc(page_words(3, plans[3]))
+    detector.slot(2, grids[2], 3 * 72 + 10)
+    detector.ring(pm.encode_ring(new))
+    detector.apply(wait=False)
+    detector.idle(18000)
+    check('R24 time-out ends the stopped slot and the apply completes', detector.config == new and not detector.pending)
+    check('R24 slot ended by the time-out counted as dropped', detector.dropped_total == 1, detector.dropped_total)
+    _, _, words = detector.slot(3, grids[3])
+    expected = pm.process_slot(3, grids[3], new, plans[3].words(3), pm.Store()).words
+    check('R24 traffic after the time-out uses the new image', words == expected)
+    detector.desc(page_words(4, plans[4]), wait=False)
+    _, _, words = detector.slot(4, grids[4])
+    detector.ring(pm.encode_ring(cfg))
+    detector.apply(wait=False)
+    detector.idle(18000)
+    check('R24 time-out after an even slot lets the apply complete, nothing dropped',
+          len(words) == 4 and detector.config == cfg and detector.dropped_total == 1
+          and detector.store.slot[0] is None, (len(words), detector.dropped_total, detector.store.slot))
+    detector.desc(page_words(5, plans[5]))
+    state, _, words = detector.slot(5, grids[5])
+    check('R24 odd slot after the time-out accepted as a fresh start', state == 'complete' and len(words) == 4)
+    other = pm.Detector()
+    other.ring(pm.encode_ring(cfg))
+    other.apply()
+    other.slot(2, grids[2], 100)
+    other.idle(17000)
+    other.slot(3, grids[3])
+    check('R24 partial slot ended by a fault counted as dropped', other.dropped_total == 1, other.dropped_total)
+    other.slot(4, grids[4], 100)
+    other.reset_core()
+    check('R24 core reset counts nothing', other.dropped_total == 1, other.dropped_total)
+
 def main():
     tests = [test_rounding, test_tables, test_coefficients, test_dft, test_gold, test_rm, test_ring, test_noiseless,
              test_constellation,
-             test_walk, test_writer, test_words]
+             test_walk, test_writer, test_words, test_c1_scrambling, test_c2_window_phase, test_c3_pages,
+             test_c4_copy_timing, test_c5_prbs, test_c6_timeout]
     for test in tests:
         print(f'running {test.__name__[5:]}', flush=True)
         try:
