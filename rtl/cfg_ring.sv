@@ -17,6 +17,7 @@ module cfg_ring (
   output logic        cfg_enable,
   output logic [1:0]  cfg_delta_shift,
   output logic [8:0]  cfg_cell_id,
+  output logic [2:0]  cfg_n_prb,
   output logic [1:0]  cfg_wlen1,
   output logic [1:0]  cfg_wlen2,
   output logic [1:0]  cfg_wlen3,
@@ -137,6 +138,7 @@ module cfg_ring (
       cfg_enable <= 1'b0;
       cfg_delta_shift <= 2'd0;
       cfg_cell_id <= 9'd0;
+      cfg_n_prb <= 3'd0;
       cfg_wlen1 <= 2'd0;
       cfg_wlen2 <= 2'd0;
       cfg_wlen3 <= 2'd0;
@@ -153,6 +155,7 @@ module cfg_ring (
       cfg_enable <= image[0][0];
       cfg_delta_shift <= image[0][2:1];
       cfg_cell_id <= {image[2][0], image[1]};
+      cfg_n_prb <= image[2][3:1];
       cfg_wlen1 <= image[3][1:0];
       cfg_wlen2 <= image[3][3:2];
       cfg_wlen3 <= image[3][5:4];

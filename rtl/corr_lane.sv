@@ -117,7 +117,6 @@ module corr_lane (
   logic [1:0]  dmrs_step;
   logic        channel_active;
   logic [3:0]  channel_step;
-  logic [1:0]  channel_length;
   logic [1:0]  channel_load;
   logic        data_load;
   logic        value_enable;
@@ -432,13 +431,11 @@ module corr_lane (
     if (!rst_n) begin
       channel_active <= 1'b0;
       channel_step <= '0;
-      channel_length <= '0;
     end else if (flush) begin
       channel_active <= 1'b0;
     end else if (dmrs_enable && back_symbol[2] == 3'd4 && back_tap[2] == 4'd11) begin
       channel_active <= 1'b1;
       channel_step <= '0;
-      channel_length <= record_wlen[back_record[2]];
     end else if (channel_active) begin
       channel_active <= channel_step != 4'd11;
       channel_step <= channel_step + 4'd1;
@@ -468,7 +465,6 @@ module corr_lane (
     .dmrs_enable    (dmrs_enable),
     .dmrs_step      (dmrs_step),
     .readout_enable (channel_active),
-    .readout_length (channel_length),
     .value_enable   (value_enable),
     .value_field    (value_field),
     .final_enable   (final_enable),

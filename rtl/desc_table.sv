@@ -11,6 +11,8 @@ module desc_table (
   output logic [1:0]  page_loaded,
   output logic [7:0]  page_words0,
   output logic [7:0]  page_words1,
+  output logic [4:0]  page_num0,
+  output logic [4:0]  page_num1,
   input  logic        free_valid,
   input  logic        free_page,
   input  logic        rd_en,
@@ -27,9 +29,11 @@ module desc_table (
 
   logic [31:0] held_word;
   logic        held_full;
+  logic        expect_header;
   logic        write_page;
   logic [6:0]  write_index;
   logic        accept;
+  logic        header_now;
   logic        write_now;
   logic        page_end;
   logic        load;
@@ -37,14 +41,17 @@ module desc_table (
   logic [1:0]  loaded_clear;
   logic [1:0]  loaded_next;
   logic        held_full_next;
-  logic        write_page_next;
   logic        access;
   logic [7:0]  address;
 
   assign accept = desc_valid && desc_ready;
 
+  // Open the header's page once that page is free
+  // The header never goes into the SRAM, so it does not wait for the read port.
+  assign header_now = held_full && expect_header && !page_loaded[held_word[0]] && !hold;
+
   // Write the held word when the sequencer does not read
-  assign write_now = held_full && !rd_en && !hold;
+  assign write_now = held_full && !expect_header && !rd_en && !hold;
   assign page_end = held_word[31] || (write_index == 7'd127);
   assign load = write_now && page_end;
 
@@ -52,20 +59,23 @@ module desc_table (
   assign loaded_set = load ? (write_page ? 2'b10 : 2'b01) : 2'b00;
   assign loaded_clear = free_valid ? (free_page ? 2'b10 : 2'b01) : 2'b00;
   assign loaded_next = (page_loaded | loaded_set) & ~loaded_clear;
-  assign held_full_next = accept || (held_full && !write_now);
-  assign write_page_next = load ? !write_page : write_page;
+  assign held_full_next = accept || (held_full && !write_now && !header_now);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_full <= 1'b0;
+      expect_header <= 1'b1;
       write_page <= 1'b0;
       write_index <= 7'd0;
       page_loaded <= 2'b00;
       page_words0 <= 8'd0;
       page_words1 <= 8'd0;
+      page_num0 <= 5'd0;
+      page_num1 <= 5'd0;
       desc_ready <= 1'b0;
     end else if (flush) begin
       held_full <= 1'b0;
+      expect_header <= 1'b1;
       write_page <= 1'b0;
       write_index <= 7'd0;
       page_loaded <= 2'b00;
@@ -74,9 +84,22 @@ module desc_table (
       desc_ready <= 1'b0;
     end else begin
       held_full <= held_full_next;
-      write_page <= write_page_next;
       page_loaded <= loaded_next;
-      desc_ready <= !hold && !held_full_next && !loaded_next[write_page_next];
+      desc_ready <= !hold && !held_full_next;
+
+      // Take the header's slot number and page
+      if (header_now) begin
+        expect_header <= 1'b0;
+        write_page <= held_word[0];
+      end else if (load) begin
+        expect_header <= 1'b1;
+      end
+      if (header_now && !held_word[0]) begin
+        page_num0 <= held_word[4:0];
+      end
+      if (header_now && held_word[0]) begin
+        page_num1 <= held_word[4:0];
+      end
 
       // Count the words of the write page
       if (load) begin

@@ -11,7 +11,6 @@ module lane_despread (
   input  logic               dmrs_enable,
   input  logic [1:0]         dmrs_step,
   input  logic               readout_enable,
-  input  logic [1:0]         readout_length,
   input  logic               value_enable,
   input  logic [1:0]         value_field,
   input  logic               final_enable,
@@ -35,30 +34,30 @@ module lane_despread (
   logic signed [13:0] window3_im;
   logic signed [11:0] plain2_re;
   logic signed [11:0] plain2_im;
-  logic signed [12:0] turn1_re;
-  logic signed [12:0] turn1_im;
-  logic signed [12:0] turn2_re;
-  logic signed [12:0] turn2_im;
-  logic signed [21:0] times222_re;
-  logic signed [21:0] times222_im;
-  logic signed [21:0] times128_re;
-  logic signed [21:0] times128_im;
-  logic signed [20:0] sum1_re;
-  logic signed [20:0] sum1_im;
-  logic signed [20:0] sum2_re;
-  logic signed [20:0] sum2_im;
+  logic signed [14:0] turn1_re;
+  logic signed [14:0] turn1_im;
+  logic signed [14:0] turn2_re;
+  logic signed [14:0] turn2_im;
+  logic signed [23:0] times222_re;
+  logic signed [23:0] times222_im;
+  logic signed [23:0] times128_re;
+  logic signed [23:0] times128_im;
+  logic signed [22:0] sum1_re;
+  logic signed [22:0] sum1_im;
+  logic signed [22:0] sum2_re;
+  logic signed [22:0] sum2_im;
   logic signed [15:0] data_re [12][3];
   logic signed [15:0] data_im [12][3];
   logic signed [13:0] noise_re [12];
   logic signed [13:0] noise_im [12];
-  logic signed [13:0] dmrs_re [12][3];
-  logic signed [13:0] dmrs_im [12][3];
+  logic signed [15:0] dmrs_re [12][3];
+  logic signed [15:0] dmrs_im [12][3];
   logic signed [15:0] data_next_re [3];
   logic signed [15:0] data_next_im [3];
   logic signed [13:0] noise_next_re;
   logic signed [13:0] noise_next_im;
-  logic signed [13:0] dmrs_next_re [3];
-  logic signed [13:0] dmrs_next_im [3];
+  logic signed [15:0] dmrs_next_re [3];
+  logic signed [15:0] dmrs_next_im [3];
   logic signed [11:0] value_re;
   logic signed [11:0] value_im;
   logic signed [13:0] value_in_re;
@@ -71,21 +70,21 @@ module lane_despread (
   logic [23:0]        power;
   logic [26:0]        noise_sum;
 
-  // Rotate by the DMRS cover codes
-  assign times222_re = 22'(plain_re) * 22'sd222;
-  assign times222_im = 22'(plain_im) * 22'sd222;
-  assign times128_re = 22'(plain_re) <<< 7;
-  assign times128_im = 22'(plain_im) <<< 7;
-  assign sum1_re = 21'(times222_im - times128_re + 22'sd128);
-  assign sum1_im = 21'(-times128_im - times222_re + 22'sd128);
-  assign sum2_re = 21'(-times128_re - times222_im + 22'sd128);
-  assign sum2_im = 21'(times222_re - times128_im + 22'sd128);
+  // Rotate the DMRS windows by the cover codes
+  assign times222_re = 24'(window_re) * 24'sd222;
+  assign times222_im = 24'(window_im) * 24'sd222;
+  assign times128_re = 24'(window_re) <<< 7;
+  assign times128_im = 24'(window_im) <<< 7;
+  assign sum1_re = 23'(times222_im - times128_re + 24'sd128);
+  assign sum1_im = 23'(-times128_im - times222_re + 24'sd128);
+  assign sum2_re = 23'(-times128_re - times222_im + 24'sd128);
+  assign sum2_im = 23'(times222_re - times128_im + 24'sd128);
 
   always_ff @(posedge clk) begin
-    turn1_re <= 13'(sum1_re >>> 8);
-    turn1_im <= 13'(sum1_im >>> 8);
-    turn2_re <= 13'(sum2_re >>> 8);
-    turn2_im <= 13'(sum2_im >>> 8);
+    turn1_re <= 15'(sum1_re >>> 8);
+    turn1_im <= 15'(sum1_im >>> 8);
+    turn2_re <= 15'(sum2_re >>> 8);
+    turn2_im <= 15'(sum2_im >>> 8);
     window2_re <= window_re;
     window2_im <= window_im;
     plain2_re <= plain_re;
@@ -136,16 +135,16 @@ module lane_despread (
   // Despread the DMRS symbols, or hold format 2 values
   for (genvar c = 0; c < 3; c++) begin : g_dmrs
     logic [1:0]         turn;
-    logic signed [12:0] term_re;
-    logic signed [12:0] term_im;
+    logic signed [14:0] term_re;
+    logic signed [14:0] term_im;
 
     assign turn = 2'((c * dmrs_step) % 3);
 
     always_comb begin
       case (turn)
         2'd0: begin
-          term_re = 13'(plain2_re);
-          term_im = 13'(plain2_im);
+          term_re = 15'(window2_re);
+          term_im = 15'(window2_im);
         end
         2'd1: begin
           term_re = turn1_re;
@@ -160,11 +159,11 @@ module lane_despread (
 
     always_comb begin
       if (dmrs_enable) begin
-        dmrs_next_re[c] = ((dmrs_step == 2'd0) ? 14'sd0 : dmrs_re[0][c]) + 14'(term_re);
-        dmrs_next_im[c] = ((dmrs_step == 2'd0) ? 14'sd0 : dmrs_im[0][c]) + 14'(term_im);
+        dmrs_next_re[c] = ((dmrs_step == 2'd0) ? 16'sd0 : dmrs_re[0][c]) + 16'(term_re);
+        dmrs_next_im[c] = ((dmrs_step == 2'd0) ? 16'sd0 : dmrs_im[0][c]) + 16'(term_im);
       end else if (value_enable && value_field == 2'(c)) begin
-        dmrs_next_re[c] = 14'(level_re);
-        dmrs_next_im[c] = 14'(level_im);
+        dmrs_next_re[c] = 16'(level_re);
+        dmrs_next_im[c] = 16'(level_im);
       end else begin
         dmrs_next_re[c] = dmrs_re[0][c];
         dmrs_next_im[c] = dmrs_im[0][c];
@@ -190,21 +189,16 @@ module lane_despread (
     dmrs_im[11] <= dmrs_next_im;
   end
 
-  // Scale the channel windows and the data values
+  // Scale the channel values and the data values
   for (genvar c = 0; c < 3; c++) begin : g_scale
     logic signed [15:0] input_re;
     logic signed [15:0] input_im;
-    logic signed [15:0] window_sum_re;
-    logic signed [15:0] window_sum_im;
     logic signed [11:0] out_re;
     logic signed [11:0] out_im;
 
-    assign window_sum_re = 16'(dmrs_re[0][c]) + ((readout_length >= 2'd2) ? 16'(dmrs_re[11][c]) : 16'sd0) + ((readout_length == 2'd3) ? 16'(dmrs_re[10][c]) : 16'sd0);
-    assign window_sum_im = 16'(dmrs_im[0][c]) + ((readout_length >= 2'd2) ? 16'(dmrs_im[11][c]) : 16'sd0) + ((readout_length == 2'd3) ? 16'(dmrs_im[10][c]) : 16'sd0);
-
     always_ff @(posedge clk) begin
-      input_re <= readout_enable ? window_sum_re : data_re[11][c];
-      input_im <= readout_enable ? window_sum_im : data_im[11][c];
+      input_re <= readout_enable ? dmrs_re[0][c] : data_re[11][c];
+      input_im <= readout_enable ? dmrs_im[0][c] : data_im[11][c];
     end
 
     lane_scale #(.WIDTH(16)) u_scale_re (

@@ -39,6 +39,7 @@ module mrc_detect #(
   input  logic [7:0]          dl_tag,
   input  logic [6:0]          dl_desc_index,
   input  logic [2:0]          dl_prb,
+  input  logic [19:0]         dl_scr,
   output logic                dec_busy,
   output logic                rd_req,
   output logic [7:0]          rd_addr,
@@ -166,6 +167,7 @@ module mrc_detect #(
   logic [7:0]         list_tag;
   logic [6:0]         list_desc_index;
   logic [2:0]         list_prb;
+  logic [19:0]        list_scramble;
   logic [7:0]         base_half;
   logic               read_slot;
   logic [2:0]         read_step;
@@ -607,6 +609,7 @@ module mrc_detect #(
           list_tag <= dl_tag;
           list_desc_index <= dl_desc_index;
           list_prb <= dl_prb;
+          list_scramble <= dl_scr;
         end
       end
 
@@ -652,6 +655,7 @@ module mrc_detect #(
     .start      (decoder_start),
     .a_bits     (list_a),
     .soft_bits  (soft_bits),
+    .scramble   (list_scramble),
     .done       (decoder_done),
     .best_word  (decoder_word),
     .best_metric(decoder_metric),

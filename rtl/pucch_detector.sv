@@ -59,9 +59,11 @@ module pucch_detector #(
 
   // Configuration
   logic        copy_allowed;
+  logic        copy_done;
   logic        cfg_enable;
   logic [1:0]  cfg_delta_shift;
   logic [8:0]  cfg_cell_id;
+  logic [2:0]  cfg_n_prb;
   logic [1:0]  cfg_wlen1;
   logic [1:0]  cfg_wlen2;
   logic [1:0]  cfg_wlen3;
@@ -86,6 +88,7 @@ module pucch_detector #(
   logic         slot_done;
   logic [4:0]   slot_done_num;
   logic         slot_refused;
+  logic         slot_partial;
   logic         at_boundary;
 
   // Cyclic shift tables
@@ -97,6 +100,8 @@ module pucch_detector #(
   logic [1:0]  page_loaded;
   logic [7:0]  page_words0;
   logic [7:0]  page_words1;
+  logic [4:0]  page_num0;
+  logic [4:0]  page_num1;
   logic        free_valid;
   logic        free_page;
   logic        desc_rd_en;
@@ -176,6 +181,7 @@ module pucch_detector #(
   logic [7:0]    dl_tag;
   logic [6:0]    dl_desc_index;
   logic [2:0]    dl_prb;
+  logic [19:0]   dl_scr;
   logic          dec_busy;
   logic          store_rd_req;
   logic [7:0]    store_rd_addr;
@@ -322,10 +328,11 @@ module pucch_detector #(
     .ring_apply      (ring_apply),
     .ring_busy       (ring_busy),
     .copy_allowed    (copy_allowed),
-    .copy_done       (),
+    .copy_done       (copy_done),
     .cfg_enable      (cfg_enable),
     .cfg_delta_shift (cfg_delta_shift),
     .cfg_cell_id     (cfg_cell_id),
+    .cfg_n_prb       (cfg_n_prb),
     .cfg_wlen1       (cfg_wlen1),
     .cfg_wlen2       (cfg_wlen2),
     .cfg_wlen3       (cfg_wlen3),
@@ -345,6 +352,7 @@ module pucch_detector #(
     .clk            (clk_core),
     .rst_n          (rst_writer_n),
     .flush          (flush),
+    .cfg_n_prb      (cfg_n_prb),
     .re_valid       (re_valid),
     .re_data        (re_data),
     .re_slot        (re_slot),
@@ -360,6 +368,7 @@ module pucch_detector #(
     .slot_done      (slot_done),
     .slot_done_num  (slot_done_num),
     .slot_refused   (slot_refused),
+    .slot_partial   (slot_partial),
     .at_boundary    (at_boundary)
   );
 
@@ -388,6 +397,8 @@ module pucch_detector #(
     .page_loaded (page_loaded),
     .page_words0 (page_words0),
     .page_words1 (page_words1),
+    .page_num0   (page_num0),
+    .page_num1   (page_num1),
     .free_valid  (free_valid),
     .free_page   (free_page),
     .rd_en       (desc_rd_en),
@@ -416,12 +427,15 @@ module pucch_detector #(
     .cfg_wlen2       (cfg_wlen2),
     .cfg_wlen3       (cfg_wlen3),
     .cfg_wlen_f2     (cfg_wlen_f2),
+    .cfg_n_prb       (cfg_n_prb),
     .cfg_group       (cfg_group),
+    .copy_done       (copy_done),
     .slot_start      (slot_start),
-    .slot_start_parity (slot_start_num[0]),
+    .slot_start_num  (slot_start_num),
     .slot_done       (slot_done),
     .slot_done_num   (slot_done_num),
     .slot_refused    (slot_refused),
+    .slot_partial    (slot_partial),
     .at_boundary     (at_boundary),
     .bank_busy       (bank_busy),
     .ncs_even        (ncs_even),
@@ -430,6 +444,8 @@ module pucch_detector #(
     .page_loaded     (page_loaded),
     .page_words0     (page_words0),
     .page_words1     (page_words1),
+    .page_num0       (page_num0),
+    .page_num1       (page_num1),
     .free_valid      (free_valid),
     .free_page       (free_page),
     .desc_rd_en      (desc_rd_en),
@@ -477,6 +493,7 @@ module pucch_detector #(
     .dl_tag          (dl_tag),
     .dl_desc_index   (dl_desc_index),
     .dl_prb          (dl_prb),
+    .dl_scr          (dl_scr),
     .dec_busy        (dec_busy),
     .mrc_push_valid  (mrc_push_valid),
     .mrc_push_ready  (mrc_push_ready),
@@ -653,6 +670,7 @@ module pucch_detector #(
     .dl_tag          (dl_tag),
     .dl_desc_index   (dl_desc_index),
     .dl_prb          (dl_prb),
+    .dl_scr          (dl_scr),
     .dec_busy        (dec_busy),
     .rd_req          (store_rd_req),
     .rd_addr         (store_rd_addr),

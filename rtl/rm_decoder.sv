@@ -7,6 +7,7 @@ module rm_decoder (
   input  logic               start,
   input  logic [3:0]         a_bits,
   input  logic [159:0]       soft_bits,
+  input  logic [19:0]        scramble,
   output logic               done,
   output logic [12:0]        best_word,
   output logic signed [12:0] best_metric,
@@ -105,9 +106,10 @@ module rm_decoder (
     end
   end
 
-  // Code the base word 8 x base
+  // Code the base word 8 x base over the scrambling sequence
+  // A scrambling bit flips the sign of its soft bit for every candidate, so it enters the code word.
   always_comb begin
-    base_code = '0;
+    base_code = scramble;
     for (int i = 3; i <= 12; i++) begin
       if (base[i-3]) begin
         base_code = base_code ^ BASIS[i];

@@ -6,6 +6,7 @@ module seq_walker (
   input  logic        clear,
   input  logic        start,
   input  logic [2:0]  limit,
+  input  logic [2:0]  prb_last,
   input  logic [7:0]  words,
   output logic        rd_req,
   output logic [6:0]  rd_index,
@@ -22,6 +23,7 @@ module seq_walker (
   output logic [1:0]  out_noc,
   output logic [3:0]  out_a,
   output logic [7:0]  out_tag,
+  output logic [9:0]  out_scr,
   output logic [6:0]  out_entry,
   output logic [5:0]  out_rank,
   output logic        busy,
@@ -45,6 +47,7 @@ module seq_walker (
     logic [3:0] ncs;
     logic [1:0] noc;
     logic [3:0] a;
+    logic [5:0] scr_low;
     logic [7:0] tag;
   } entry_t;
 
@@ -86,6 +89,7 @@ module seq_walker (
   logic        finished;
   logic        granted;
   logic        returned;
+  logic [5:0]  out_scr_low;
 
   // Check the field ranges as the word arrives
   always_comb begin
@@ -96,8 +100,9 @@ module seq_walker (
     arriving.ncs = rd_data[23:20];
     arriving.noc = rd_data[19:18];
     arriving.a = rd_data[17:14];
+    arriving.scr_low = rd_data[13:8];
     arriving.tag = rd_data[7:0];
-    arriving.range_ok = (rd_data[26:24] <= 3'd5) && (rd_data[23:20] <= 4'd11);
+    arriving.range_ok = (rd_data[26:24] <= prb_last) && (rd_data[23:20] <= 4'd11);
     if (rd_data[30]) begin
       arriving.range_ok = arriving.range_ok && (rd_data[17:14] != 4'd0) && (rd_data[17:14] <= 4'd13);
     end else begin
@@ -134,6 +139,9 @@ module seq_walker (
   assign seg_base = seg_fmt2 ? {1'b0, k_start} : j_start;
   assign f1_total = j_count;
   assign f2_total = k_count;
+
+  // Format 2 scrambling bits share the kind and cover fields
+  assign out_scr = {out_kind, out_noc, out_scr_low};
 
   // Walk state
   always_ff @(posedge clk or negedge rst_n) begin
@@ -258,6 +266,7 @@ module seq_walker (
       out_noc <= head.noc;
       out_a <= head.a;
       out_tag <= head.tag;
+      out_scr_low <= head.scr_low;
       out_entry <= head.fmt2 ? {1'b0, k_count} : j_count[6:0];
       out_rank <= prb_count;
     end

@@ -13,12 +13,15 @@ module sequencer #(
   input  logic [1:0]           cfg_wlen2,
   input  logic [1:0]           cfg_wlen3,
   input  logic [1:0]           cfg_wlen_f2,
+  input  logic [2:0]           cfg_n_prb,
   input  logic [99:0]          cfg_group,
+  input  logic                 copy_done,
   input  logic                 slot_start,
-  input  logic                 slot_start_parity,
+  input  logic [4:0]           slot_start_num,
   input  logic                 slot_done,
   input  logic [4:0]           slot_done_num,
   input  logic                 slot_refused,
+  input  logic                 slot_partial,
   input  logic                 at_boundary,
   output logic [1:0]           bank_busy,
   input  logic [27:0]          ncs_even,
@@ -27,6 +30,8 @@ module sequencer #(
   input  logic [1:0]           page_loaded,
   input  logic [7:0]           page_words0,
   input  logic [7:0]           page_words1,
+  input  logic [4:0]           page_num0,
+  input  logic [4:0]           page_num1,
   output logic                 free_valid,
   output logic                 free_page,
   output logic                 desc_rd_en,
@@ -74,6 +79,7 @@ module sequencer #(
   output logic [7:0]           dl_tag,
   output logic [6:0]           dl_desc_index,
   output logic [2:0]           dl_prb,
+  output logic [19:0]          dl_scr,
   input  logic                 dec_busy,
   input  logic                 mrc_push_valid,
   output logic                 mrc_push_ready,
@@ -116,6 +122,7 @@ module sequencer #(
   logic [1:0]  l_out_noc;
   logic [3:0]  l_out_a;
   logic [7:0]  l_out_tag;
+  logic [9:0]  l_out_scr;
   logic [6:0]  l_out_entry;
   logic [5:0]  l_out_rank;
   logic        l_busy;
@@ -154,6 +161,9 @@ module sequencer #(
   logic        pending_older;
   logic        writing_valid;
   logic        writing_parity;
+  logic [4:0]  writing_num;
+  logic [4:0]  writing_num_next;
+  logic        writing_parity_next;
   logic        active_valid;
   logic        active_parity;
   logic [4:0]  active_num;
@@ -164,8 +174,12 @@ module sequencer #(
   logic [1:0]  page_owned;
   logic [7:0]  page_words [2];
   logic        done_parity;
+  logic        done_free;
   logic        done_takes;
-  logic        done_release;
+  logic        done_discard;
+  logic        start_check;
+  logic        start_discard;
+  logic [1:0]  discard;
   logic        cand_valid;
   logic        cand_parity;
   logic [4:0]  cand_num;
@@ -179,6 +193,20 @@ module sequencer #(
   // Store page slot numbers
   logic [4:0]  page_slot [2];
   logic [1:0]  page_slot_valid;
+
+  // Descriptor page numbers against the writing slot
+  logic [4:0]  page_num [2];
+  logic [4:0]  class_num;
+  logic [5:0]  class_diff;
+  logic [5:0]  class_ahead;
+  logic        page_match;
+  logic        page_later;
+
+  // Configured PRBs
+  logic [2:0]  prb_total;
+  logic [2:0]  prb_last;
+  logic [5:0]  prb_unused;
+  logic        lanes_all_done;
 
   // List walk state
   logic        l_valid;
@@ -244,10 +272,11 @@ module sequencer #(
   logic        f2_drop;
   logic        dec_finish;
   logic        dl_write;
+  logic        dl_even_write;
 
   // Status words
   logic [15:0] drop_count;
-  logic [1:0]  drop_increment;
+  logic [2:0]  drop_increment;
   logic [16:0] drop_sum;
   logic [15:0] drop_next;
   logic        status_valid;
@@ -268,10 +297,23 @@ module sequencer #(
   assign page_owned[1] = (active_valid && active_parity) || pending[1];
   assign page_usable = page_loaded & ~freed_wait;
 
+  // Compare the page numbers with the writing slot one cycle ahead
+  assign page_num[0] = page_num0;
+  assign page_num[1] = page_num1;
+  assign writing_num_next = slot_start ? slot_start_num : writing_num;
+  assign writing_parity_next = slot_start ? slot_start_num[0] : writing_parity;
+  assign class_num = page_num[writing_parity_next];
+  assign class_diff = 6'(class_num) - 6'(writing_num_next);
+  assign class_ahead = class_diff[5] ? class_diff + 6'd20 : class_diff;
+
   // Classify a completed slot
   assign done_parity = slot_done_num[0];
-  assign done_takes = slot_done && cfg_enable && page_usable[done_parity] && !page_owned[done_parity];
-  assign done_release = slot_done && !done_takes && page_usable[done_parity] && !page_owned[done_parity];
+  assign done_free = page_usable[done_parity] && !page_owned[done_parity];
+  assign done_takes = slot_done && cfg_enable && done_free && page_match;
+  assign done_discard = slot_done && done_free && (page_match ? !cfg_enable : !page_later);
+
+  // Drop a stale page when a slot of its parity starts
+  assign start_discard = start_check && page_usable[writing_parity] && !page_owned[writing_parity] && !page_match && !page_later;
 
   // Pick the oldest waiting slot
   always_comb begin
@@ -301,26 +343,28 @@ module sequencer #(
     if (pending != 2'b00) begin
       pre_valid = 1'b1;
       pre_parity = cand_parity;
-    end else if (writing_valid && cfg_enable && page_usable[writing_parity] && !page_owned[writing_parity]) begin
+    end else if (writing_valid && cfg_enable && page_usable[writing_parity] && !page_owned[writing_parity] && page_match) begin
       pre_valid = 1'b1;
       pre_parity = writing_parity;
     end
-    if (pre_parity && (dl_held || (dec_state != DEC_IDLE))) begin
+    if (dl_held || (dec_state != DEC_IDLE) || dec_busy) begin
       pre_valid = 1'b0;
     end
   end
   assign l_choose = !l_valid && pre_valid && !start_lanes && !flush;
 
-  // Drop a walk ahead whose page goes away
-  assign l_abandon = l_valid && !l_for_active && free_now && (free_now_page == l_page);
+  // Drop a walk ahead whose page goes away or whose PRB count may change
+  assign l_abandon = l_valid && !l_for_active && ((free_now && (free_now_page == l_page)) || copy_done);
   assign l_clear = l_retarget || l_choose || l_abandon;
 
   // Walk the next PRB into its list bank
-  assign l_start = l_valid && !l_clear && !l_seg_running && !l_busy && (l_next_prb <= 3'd5) && !bank_hold[l_next_prb[0]] && (l_for_active || (l_next_prb == 3'd0));
+  // A walk ahead covers PRB 0 only when more PRBs follow, because the last PRB's segment ends the walk.
+  assign l_start = l_valid && !l_clear && !l_seg_running && !l_busy && (l_next_prb <= prb_last) && !bank_hold[l_next_prb[0]] && (l_for_active || ((l_next_prb == 3'd0) && (prb_last != 3'd0)));
   assign l_seg_done = l_seg_running && !l_busy && !l_out_valid;
 
-  // Copy a kept format 2 resource of an odd page into the decode list
+  // Copy a kept format 2 resource into the decode list, its scrambling bits by page
   assign dl_write = l_out_valid && l_page && l_out_fmt2;
+  assign dl_even_write = l_out_valid && !l_page && l_out_fmt2;
 
   // Resource lists for the lanes
   assign list_we = l_out_valid;
@@ -341,19 +385,26 @@ module sequencer #(
   assign wlen_f1 = (wlen_selected == 2'd0) ? 2'd1 : wlen_selected;
   assign wlen_f2 = (cfg_wlen_f2 == 2'd0) ? 2'd1 : cfg_wlen_f2;
 
+  // Resolve the PRB count
+  assign prb_total = ((cfg_n_prb == 3'd0) || (cfg_n_prb == 3'd7)) ? 3'd6 : cfg_n_prb;
+  assign prb_last = prb_total - 3'd1;
+
   // Track which PRBs all four antennas have finished
   always_comb begin
     prb_complete = 8'd0;
+    prb_unused = 6'd0;
     for (int q = 0; q < 6; q++) begin
       prb_complete[q] = &prb_done[q];
+      prb_unused[q] = 3'(q) > prb_last;
     end
   end
+  assign lanes_all_done = &(prb_complete[5:0] | prb_unused);
 
   // Walk each PRB again for its format 1 results, ahead of its completion
-  assign f_start = active_valid && !f_clear && !f_seg_running && !f_busy && !f_dropped && (f_next_prb <= 3'd5);
+  assign f_start = active_valid && !f_clear && !f_seg_running && !f_busy && !f_dropped && (f_next_prb <= prb_last);
   assign f_due = f_out_valid && !f_out_fmt2 && prb_complete[f_out_prb];
   assign f_seg_done = f_seg_running && !f_busy && !f_out_valid;
-  assign f_done = f_dropped || ((f_next_prb == 3'd6) && !f_seg_running);
+  assign f_done = f_dropped || ((f_next_prb == prb_total) && !f_seg_running);
 
   // Check the room for the slot's results before the first one
   assign f_need_check = f_due && !f_checked && !f_dropped;
@@ -366,23 +417,25 @@ module sequencer #(
   // Retire the slot once its results are formed
   assign retire = active_valid && lanes_done && f_done && !f1_valid && (settle == 2'd0) && f1_idle;
 
-  // Free a page on retirement or on release
+  // Free a page on retirement, then the pages to discard
   always_comb begin
     free_now = 1'b0;
     free_now_page = 1'b0;
     if (retire) begin
       free_now = 1'b1;
       free_now_page = active_parity;
-    end else if (done_release) begin
+    end else if (discard[0]) begin
       free_now = 1'b1;
-      free_now_page = done_parity;
+    end else if (discard[1]) begin
+      free_now = 1'b1;
+      free_now_page = 1'b1;
     end
   end
 
   // Count the format 1 resources of each loaded page
   assign c_pick = (count_state == COUNT_IDLE) && ((page_usable[0] && !count_valid[0]) || (page_usable[1] && !count_valid[1]));
   assign c_pick_page = !(page_usable[0] && !count_valid[0]);
-  assign c_abort = (count_state != COUNT_IDLE) && free_now && (free_now_page == c_page);
+  assign c_abort = (count_state != COUNT_IDLE) && ((free_now && (free_now_page == c_page)) || copy_done);
   assign c_clear = (count_state == COUNT_CLEAR) || c_abort;
   assign c_start = (count_state == COUNT_START) && !c_abort;
 
@@ -397,8 +450,8 @@ module sequencer #(
   assign status_begin = !status_busy && (drop_count != 16'd0) && (free_slots != 8'd0) && stream_idle;
   assign f2_drop = (dec_state == DEC_PENDING) && !status_busy && (free_slots < {2'b00, dl_count});
   assign dec_finish = f2_drop || ((dec_state == DEC_RUNNING) && (dec_guard == 2'd0) && !dec_start && !dec_busy);
-  assign drop_increment = 2'(slot_refused) + 2'(f_drop) + 2'(f2_drop);
-  assign drop_sum = {1'b0, status_begin ? 16'd0 : drop_count} + {15'd0, drop_increment};
+  assign drop_increment = 3'(slot_refused) + 3'(slot_partial) + 3'(f_drop) + 3'(f2_drop);
+  assign drop_sum = {1'b0, status_begin ? 16'd0 : drop_count} + {14'd0, drop_increment};
   assign drop_next = drop_sum[16] ? 16'hffff : drop_sum[15:0];
 
   // Share the result buffer with the back end
@@ -420,6 +473,11 @@ module sequencer #(
       pending_older <= 1'b0;
       writing_valid <= 1'b0;
       writing_parity <= 1'b0;
+      writing_num <= '0;
+      page_match <= 1'b0;
+      page_later <= 1'b0;
+      start_check <= 1'b0;
+      discard <= '0;
       active_valid <= 1'b0;
       active_parity <= 1'b0;
       active_num <= '0;
@@ -467,6 +525,8 @@ module sequencer #(
     end else if (flush) begin
       pending <= '0;
       writing_valid <= 1'b0;
+      start_check <= 1'b0;
+      discard <= '0;
       active_valid <= 1'b0;
       lanes_done <= 1'b0;
       bank_busy_q <= '0;
@@ -492,9 +552,23 @@ module sequencer #(
       // Follow the slot being written
       if (slot_start) begin
         writing_valid <= 1'b1;
-        writing_parity <= slot_start_parity;
-      end else if (slot_done) begin
+      end else if (slot_done || slot_partial) begin
         writing_valid <= 1'b0;
+      end
+      writing_parity <= writing_parity_next;
+      writing_num <= writing_num_next;
+      page_match <= class_num == writing_num_next;
+      page_later <= (class_num <= 5'd19) && (class_ahead != 6'd0) && (class_ahead <= 6'd9);
+      start_check <= slot_start;
+
+      // Queue the pages to discard
+      for (int p = 0; p < 2; p++) begin
+        if (free_now && (free_now_page == 1'(p))) begin
+          discard[p] <= 1'b0;
+        end
+        if ((done_discard && (done_parity == 1'(p))) || (start_discard && (writing_parity == 1'(p)))) begin
+          discard[p] <= 1'b1;
+        end
       end
 
       // Queue a completed slot and hold its bank
@@ -517,6 +591,11 @@ module sequencer #(
         end else if (!page_loaded[p]) begin
           freed_wait[p] <= 1'b0;
         end
+      end
+
+      // Forget the even slot of a subframe that a copy splits
+      if (copy_done) begin
+        page_slot_valid[0] <= 1'b0;
       end
 
       // Start the lanes
@@ -545,7 +624,7 @@ module sequencer #(
       end
 
       // Release the bank once every PRB is in the stores
-      if (active_valid && !lanes_done && (&prb_complete[5:0])) begin
+      if (active_valid && !lanes_done && lanes_all_done) begin
         lanes_done <= 1'b1;
         bank_busy_q[active_parity] <= 1'b0;
       end
@@ -617,7 +696,7 @@ module sequencer #(
           if (l_for_active && !start_lanes) begin
             lists_ready <= lists_ready + 3'd1;
           end
-          if (l_next_prb == 3'd5) begin
+          if (l_next_prb == prb_last) begin
             l_valid <= 1'b0;
             l_for_active <= 1'b0;
             if (l_page) begin
@@ -652,7 +731,10 @@ module sequencer #(
         end
       end
 
-      // Count walks
+      // Count walks, again after a copy
+      if (copy_done) begin
+        count_valid <= '0;
+      end
       case (count_state)
         COUNT_IDLE: begin
           if (c_pick) begin
@@ -718,7 +800,7 @@ module sequencer #(
     logic [1:0]  antenna;
 
     assign prb = lane_prb[i];
-    assign available = active_valid && !start_lanes && (prb <= 3'd5) && (prb < lists_ready);
+    assign available = active_valid && !start_lanes && (prb <= prb_last) && (prb < lists_ready);
     assign take = available && (!job_valid[i] || job_ready[i]);
     assign antenna = (LANES == 2) ? {1'(i), lane_step[i][0]} : lane_step[i];
 
@@ -889,6 +971,7 @@ module sequencer #(
     .clear     (l_clear || flush),
     .start     (l_start),
     .limit     (l_next_prb),
+    .prb_last  (prb_last),
     .words     (page_words[l_page]),
     .rd_req    (l_rd_req),
     .rd_index  (l_rd_index),
@@ -905,6 +988,7 @@ module sequencer #(
     .out_noc   (l_out_noc),
     .out_a     (l_out_a),
     .out_tag   (l_out_tag),
+    .out_scr   (l_out_scr),
     .out_entry (l_out_entry),
     .out_rank  (l_out_rank),
     .busy      (l_busy),
@@ -922,6 +1006,7 @@ module sequencer #(
     .clear     (f_clear || flush),
     .start     (f_start),
     .limit     (f_next_prb),
+    .prb_last  (prb_last),
     .words     (page_words[active_parity]),
     .rd_req    (f_rd_req),
     .rd_index  (f_rd_index),
@@ -938,6 +1023,7 @@ module sequencer #(
     .out_noc   (),
     .out_a     (),
     .out_tag   (f_out_tag),
+    .out_scr   (),
     .out_entry (f_out_entry),
     .out_rank  (),
     .busy      (f_busy),
@@ -955,6 +1041,7 @@ module sequencer #(
     .clear     (c_clear || flush),
     .start     (c_start),
     .limit     (3'd5),
+    .prb_last  (prb_last),
     .words     (page_words[c_page]),
     .rd_req    (c_rd_req),
     .rd_index  (c_rd_index),
@@ -971,6 +1058,7 @@ module sequencer #(
     .out_noc   (),
     .out_a     (),
     .out_tag   (),
+    .out_scr   (),
     .out_entry (),
     .out_rank  (),
     .busy      (c_busy),
@@ -986,16 +1074,19 @@ module sequencer #(
     .clk              (clk),
     .test_mode        (test_mode),
     .write            (dl_write),
+    .write_even       (dl_even_write),
     .write_index      (l_out_entry),
     .write_a          (l_out_a),
     .write_tag        (l_out_tag),
     .write_desc_index (l_out_index),
     .write_prb        (l_out_prb),
+    .write_scr        (l_out_scr),
     .read_index       (dl_index),
     .read_a           (dl_a),
     .read_tag         (dl_tag),
     .read_desc_index  (dl_desc_index),
-    .read_prb         (dl_prb)
+    .read_prb         (dl_prb),
+    .read_scr         (dl_scr)
   );
 
 endmodule
