@@ -71,18 +71,18 @@
     ],
     "seconds": 10,
     "plusargs": [
-      "+case=apply_race",
+      "+case=workload",
+      "+case=apply_race,stall",
       "+case=backpressure",
       "+case=bist",
-      "+case=dtx_full",
-      "+case=f1_shifts",
-      "+case=f2_full",
+      "+case=f1_shifts,delay",
+      "+case=f2_full,scramble",
+      "+case=dtx_full,s_odd",
+      "+case=tags,page_loss",
       "+case=reset_core",
       "+case=reset_ring",
-      "+case=s_odd",
-      "+case=tags",
       "+case=test_mode",
-      "+case=workload"
+      "+case=prb4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -99,8 +99,14 @@ module pucch_detector_tb;
   );
 
   // Run state
+  string case_list = "";
+  string case_names[$];
+  int case_position = -1;
   string case_name = "";
   string case_dir = "";
+  bit case_active = 1'b0;
+  int case_first_error = 0;
+  int failed_cases = 0;
   bit bench_done = 1'b0;
   int error_count = 0;
   int command_index = 0;
@@ -118,6 +124,8 @@ module pucch_detector_tb;
   longint ready_low_cycles = 0;
 
   // Figure bookkeeping
+  bit figures_from_workload = 1'b0;
+  bit measure_figures = 1'b1;
   longint slot_end_cycle[32];
   longint slot_end_ready_low[32];
   bit slot_end_known[32];
@@ -171,6 +179,8 @@ module pucch_detector_tb;
   int reset_desc_position = -1;
   int position_after_reset;
   string words[$];
+  bit desc_background = 1'b0;
+  longint desc_background_deadline = 64'h7fff_ffff_ffff_ffff;
 
   // Report an error
   function automatic void report_error(string text);
@@ -184,6 +194,17 @@ module pucch_detector_tb;
     if (!bench_done) $display("%s", text);
   endfunction
 
+  // Close the current case
+  function automatic void end_case();
+    int errors;
+    errors = error_count - case_first_error;
+    if (errors > 0) failed_cases++;
+    $display("[%0.1f ns, cycle %0d] case %s ends: %0d result words received of %0d expected, %0d mismatches, %0d extra, %0d dropped slots reported in %0d status words of %0d expected, %0d errors, %s",
+             $realtime, core_cycle, case_name, received_count, expected_words.size(), mismatch_count, extra_count, dropped_seen,
+             status_words, expected_dropped, errors, (errors == 0) ? "PASS" : "FAIL");
+    case_active = 1'b0;
+  endfunction
+
   // End the run
   task automatic finish_run(string reason);
     if (bench_done) return;
@@ -191,10 +212,11 @@ module pucch_detector_tb;
       error_count++;
       $display("ERROR (cycle %0d): %s", core_cycle, reason);
     end
+    if (case_active) end_case();
+    for (int i = case_position + 1; i < case_names.size(); i++) $display("case %s not run", case_names[i]);
     if (pitch_count > 0) $display("FIGURE prb_slot_cycles %0d", longint'(pitch_sum / pitch_count + 0.5));
     if (f1_latency_max >= 0) $display("FIGURE f1_latency_cycles %0d", f1_latency_max);
-    $display("summary: %0d result words received of %0d expected, %0d mismatches, %0d extra, %0d dropped slots reported in %0d status words of %0d expected, %0d errors",
-             received_count, expected_words.size(), mismatch_count, extra_count, dropped_seen, status_words, expected_dropped, error_count);
+    $display("summary: %0d of %0d cases run, %0d failed, %0d errors", case_position + 1, case_names.size(), failed_cases, error_count);
     bench_done = 1'b1;
     if (error_count == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
@@ -335,7 +357,11 @@ module pucch_detector_tb;
         error_count++;
       end
     end
-    if (word[63:62] != 2'd0) return;
+    if (word[63:62] != 2'd0) begin
+      note($sformatf("result word %0d, format 2 of slot %0d, in cycle %0d", index, word[61:57], cycle));
+      return;
+    end
+    if (!measure_figures) return;
     slot = int'(word[61:57]);
     prb = int'(word[56:54]);
 
@@ -365,6 +391,7 @@ module pucch_detector_tb;
   always @(posedge core_sample) begin
     if (!bench_done) begin
       if (core_cycle > command_deadline) finish_run($sformatf("watchdog: command %0d (%s) took too long", command_index, command_text));
+      if (desc_background && core_cycle > desc_background_deadline) finish_run("watchdog: background descriptor write took too long");
       if (!res_ready) ready_low_cycles++;
 
       // Check outputs during core reset
@@ -408,7 +435,10 @@ module pucch_detector_tb;
 
       // Check busy after an accepted apply
       if (ring_apply_prev && rst_ring_n && ring_busy !== 1'b1) report_error("ring_busy did not rise after an accepted apply");
-      if (apply_in_flight && !ring_apply_prev && ring_busy === 1'b0) apply_in_flight = 1'b0;
+      if (apply_in_flight && !ring_apply_prev && ring_busy === 1'b0) begin
+        apply_in_flight = 1'b0;
+        note($sformatf("ring_busy fell in clk_core cycle %0d, %0d result words received", core_cycle, received_count));
+      end
 
       // Check the ring image readback
       // test_mode holds every clock gate open, so the image is forgotten then and stays undefined until it is loaded again.
@@ -603,7 +633,7 @@ module pucch_detector_tb;
       re_symbol = symbol[2:0];
       re_sc = subcarrier[6:0];
       re_data = data;
-      if (symbol == 6 && subcarrier == 71 && slot < 32) begin
+      if (symbol == 6 && subcarrier % 12 == 11 && driven + 1 == count && slot < 32) begin
         slot_end_cycle[slot] = core_cycle + 1;
         slot_end_ready_low[slot] = ready_low_cycles;
         slot_end_known[slot] = 1'b1;
@@ -813,7 +843,7 @@ module pucch_detector_tb;
         if (words.size() != 4) finish_run($sformatf("schedule line %0d needs 3 arguments: %s", line_number, line));
       "bist_check":
         if (words.size() != 3) finish_run($sformatf("schedule line %0d needs 2 arguments: %s", line_number, line));
-      "ring", "desc", "idle", "ready", "reset_core", "reset_ring", "expect", "expect_dropped", "test_mode":
+      "ring", "desc", "desc_nowait", "idle", "ready", "reset_core", "reset_ring", "expect", "expect_dropped", "test_mode":
         if (words.size() != 2) finish_run($sformatf("schedule line %0d needs 1 argument: %s", line_number, line));
       default:
         finish_run($sformatf("unknown schedule command on line %0d: %s", line_number, line));
@@ -826,13 +856,30 @@ module pucch_detector_tb;
     if (command == "reset_ring") budget += 3 * longint'(first);
     command_deadline = core_cycle + budget;
     note($sformatf("[%0.1f ns, cycle %0d] %0d: %s", $realtime, core_cycle, line_number, line));
-    if (command != "desc") pending_core_probe = 1'b0;
+    if (command != "desc" && command != "desc_nowait") pending_core_probe = 1'b0;
+
+    // Let a background descriptor write finish first
+    if (desc_background && (command == "desc" || command == "desc_nowait" || command == "reset_core" || command == "bist_enter")) begin
+      while (desc_background) @(negedge clk_core);
+      command_deadline = core_cycle + budget;
+    end
 
     case (command)
       "ring": run_ring(name);
       "apply": run_apply(1'b1);
       "apply_nowait": run_apply(1'b0);
       "desc": run_desc(name);
+      "desc_nowait": begin
+        desc_background = 1'b1;
+        desc_background_deadline = core_cycle + COMMAND_MARGIN_CYCLES;
+        fork
+          begin
+            run_desc(name);
+            note($sformatf("[%0.1f ns, cycle %0d] background write of %s done", $realtime, core_cycle, name));
+            desc_background = 1'b0;
+          end
+        join_none
+      end
       "slot": run_slot(name, second, third);
       "idle": repeat (first) @(negedge clk_core);
       "wait_results": while (received_count < expected_words.size()) @(negedge clk_core);
@@ -900,17 +947,55 @@ module pucch_detector_tb;
     $fclose(fd);
   endtask
 
-  // Run the case
-  initial begin
-    real period;
-    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
-    if (!$value$plusargs("case=%s", case_name)) begin
-      #1;
-      finish_run("no +case=NAME given");
+  // Split the case list
+  task automatic read_case_list();
+    int start;
+    start = 0;
+    for (int i = 0; i <= case_list.len(); i++) begin
+      if (i < case_list.len() && case_list.getc(i) != ",") continue;
+      if (i == start) begin
+        #1;
+        finish_run($sformatf("empty case name in +case=%s", case_list));
+        return;
+      end
+      case_names.push_back(case_list.substr(start, i - 1));
+      if (case_names[case_names.size() - 1] == "workload") figures_from_workload = 1'b1;
+      start = i + 1;
     end
-    case_dir = {"tests/cases/", case_name};
-    note($sformatf("case %s, clk_core period %0.3f ns, ring_clk period %0.1f ns", case_name, core_period_ns, RING_PERIOD_NS));
-    read_schedule();
+  endtask
+
+  // Forget the previous case
+  // Bench-driven inputs go back to their values at the start of a run, so every case begins as it would alone.
+  function automatic void clear_case_state();
+    if (test_mode || bist_en) note("test_mode and bist_en set to 0 before the resets");
+    test_mode = 1'b0;
+    bist_en = 1'b0;
+    bist_men = 1'b0;
+    bist_wen = 1'b0;
+    bist_ren = 1'b0;
+    res_ready = 1'b1;
+    expected_words.delete();
+    expected_dropped = 0;
+    received_count = 0;
+    mismatch_count = 0;
+    extra_count = 0;
+    dropped_seen = 0;
+    status_words = 0;
+    pitch_slot = -1;
+    pitch_prb = -1;
+    config_applied = 1'b0;
+    apply_in_flight = 1'b0;
+    early_result_reported = 1'b0;
+    ring_undefined = 1'b0;
+    core_release_edges = '{-1, -1};
+    ring_release_count = '{-1, -1};
+    schedule_lines.delete();
+    schedule_numbers.delete();
+    schedule_done.delete();
+    reset_desc_position = -1;
+    command_index = 0;
+    command_text = "reset before the case";
+    command_deadline = 64'h7fff_ffff_ffff_ffff;
     for (int i = 0; i < 32; i++) begin
       ring_known[i] = 1'b0;
       ring_image[i] = 8'd0;
@@ -918,10 +1003,24 @@ module pucch_detector_tb;
       slot_end_cycle[i] = 0;
       slot_end_ready_low[i] = 0;
     end
+  endfunction
+
+  // Run one case
+  task automatic run_case(int position);
+    case_position = position;
+    case_name = case_names[position];
+    case_dir = {"tests/cases/", case_name};
+    measure_figures = !figures_from_workload || case_name == "workload";
+    case_first_error = error_count;
+    case_active = 1'b1;
+    note($sformatf("[%0.1f ns, cycle %0d] case %s starts, %0d of %0d", $realtime, core_cycle, case_name, position + 1,
+                   case_names.size()));
+    clear_case_state();
+    read_schedule();
 
     // Reset both domains
-    // The reset checks start after two clock edges, because flip-flops that start at their reset value see no reset edge.
-    #1;
+    // In the first case the reset checks start after two clock edges, because flip-flops that start at their reset value
+    // see no reset edge.
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
     repeat (6) @(posedge ring_clk);
@@ -946,6 +1045,7 @@ module pucch_detector_tb;
     command_deadline = core_cycle + COMMAND_MARGIN_CYCLES + TAIL_CYCLES;
     if (!res_ready) note("end of schedule: res_ready set to 1");
     res_ready = 1'b1;
+    while (desc_background) @(negedge clk_core);
     note($sformatf("[%0.1f ns, cycle %0d] end of schedule: waiting for %0d more result words", $realtime, core_cycle,
                    expected_words.size() - received_count));
     while (received_count < expected_words.size()) @(negedge clk_core);
@@ -955,6 +1055,22 @@ module pucch_detector_tb;
     // Check the totals
     if (dropped_seen != longint'(expected_dropped))
       report_error($sformatf("status words report %0d dropped slots, expected %0d", dropped_seen, expected_dropped));
+    end_case();
+  endtask
+
+  // Run the cases
+  initial begin
+    real period;
+    if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+    if (!$value$plusargs("case=%s", case_list)) begin
+      #1;
+      finish_run("no +case=NAME given");
+    end
+    read_case_list();
+    note($sformatf("cases %s, clk_core period %0.3f ns, ring_clk period %0.1f ns", case_list, core_period_ns, RING_PERIOD_NS));
+    if (case_names.size() > 1 && figures_from_workload) note("figures are measured in case workload only");
+    #1;
+    foreach (case_names[i]) run_case(i);
     finish_run("");
   end
 
