@@ -730,34 +730,36 @@ Size
 
    * - Part
      - Budget, two lanes
-     - Synthesized, one lane
+     - Synthesized, one lane, with the fixes of R19 to R24
    * - Correlator lanes
      - 16,000
-     - 25,486
+     - 25,800
    * - Channel estimator, combiner, detector and RM decoder
      - 8,100
-     - 17,887
+     - 18,343
    * - Sequencer, cyclic-shift generator and top
      - 2,400
-     - 6,051
+     - 7,238
    * - Memory wrappers with capture registers
      - 2,600
-     - 3,171
+     - 3,175
    * - Descriptor table and result buffer
      - (with the sequencer)
-     - 1,542
+     - 1,585
    * - Input writer, ring, BIST access, resets and clock gates
      - 1,900
-     - 1,573
+     - 1,642
    * - Total
      - 31,000
-     - 55,710
+     - 57,783
 
 The first synthesis with two lanes gave about 76,000 cells (75,807, of which
 47,700 in the lanes), and with one lane about 52,000. One lane is much nearer
-the planned 31,000, so LANES is 1. The counts above come from the synthesis
-of the RTL that the first routed layout was made from (55,771 cells, 12,589
-of them flip-flops, 1.02 mm2 of cells before scan, tree and repair).
+the planned 31,000, so LANES is 1. The first routed layout was made from
+55,771 cells (12,589 of them flip-flops, 1.02 mm2 of cells before scan, tree
+and repair). The fixes of review findings R19 to R24 raised this to 57,945
+cells (13,619 flip-flops, 1.08 mm2), of which 720 flip-flops hold the format
+2 scrambling bits; the counts above are from that synthesis.
 
 Every unit is over its budget. The lane holds 84 complex accumulators of 14
 bits, a drain set of 72 values of 24 bits and two resource lists, which alone
