@@ -2,6 +2,8 @@
 
 include tools/tools.mk
 
+SIGNOFF := signoff
+
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
@@ -14,11 +16,12 @@ IMAGE_FILE := $(BUILD)/images/placed.png
 CLOCKED := $(BUILD)/cts/cts.odb
 REPAIRED := $(BUILD)/repair/repair.odb
 ROUTED := $(BUILD)/route/route.odb
+FINISHED := $(BUILD)/finish/final.def
 FINAL := $(BUILD)/final/final.def
 GDS_FILE := $(BUILD)/final/final.gds
 ROUTED_IMAGE := $(BUILD)/images/routed.png
 
-.PHONY: all synth floorplan place image check-floorplan cts repair route finish gds routed-image layout FORCE
+.PHONY: all synth floorplan place image check-floorplan cts repair route finish eco gds routed-image layout FORCE
 all: place image check-floorplan
 
 synth: $(SYNTH_NETLIST)
@@ -28,7 +31,8 @@ image: $(IMAGE_FILE)
 cts: $(CLOCKED)
 repair: $(REPAIRED)
 route: $(ROUTED)
-finish: $(FINAL)
+finish: $(FINISHED)
+eco: $(FINAL)
 gds: $(GDS_FILE)
 routed-image: $(ROUTED_IMAGE)
 layout: gds routed-image
@@ -122,11 +126,21 @@ $(ROUTED): $(STAMPS)/route.sha
 $(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/finish.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
-$(FINAL): $(STAMPS)/finish.sha
+$(FINISHED): $(STAMPS)/finish.sha
 	@mkdir -p $(@D) $(LOGS)
 	FLOW_IN=$(ROUTED) FLOW_SDC=constraints/func.sdc FLOW_OUT=$(@D) \
 		$(PNR_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^finish:|^Design area' $(LOGS)/finish.log
+
+# Merge the kit's cell and SRAM layouts into the GDS of a DEF (DEF, GDS, log)
+define merge_gds
+	@rm -f $(2)
+	$(GDS_MERGE) flow/gds.py --def $(1) --top pucch_detector --out $(2) \
+		--masters RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
+		> $(3) 2>&1 || { tail -20 $(3); exit 1; }
+	@test -s $(2) || { echo "gds: $(2) not written"; exit 1; }
+	@tail -1 $(3)
+endef
 
 # GDS of the final layout with the kit's cell and SRAM layouts
 $(STAMPS)/gds.sha: $(FINAL) flow/gds.py FORCE
@@ -134,12 +148,7 @@ $(STAMPS)/gds.sha: $(FINAL) flow/gds.py FORCE
 
 $(GDS_FILE): $(STAMPS)/gds.sha
 	@mkdir -p $(@D) $(LOGS)
-	@rm -f $@
-	$(GDS_MERGE) flow/gds.py --def $(FINAL) --top pucch_detector --out $@ \
-		--masters RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
-		> $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
-	@test -s $@ || { echo "gds: $@ not written"; exit 1; }
-	@tail -1 $(LOGS)/gds.log
+	$(call merge_gds,$(FINAL),$@,$(LOGS)/gds.log)
 
 # Picture of the routed layout
 $(STAMPS)/routed-image.sha: $(FINAL) flow/settings.tcl flow/image.tcl FORCE
@@ -152,6 +161,24 @@ $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
 		$(IMAGE) -log $(LOGS)/routed-image.log flow/image.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/routed-image.log; exit 1; }
 	@test -s $@ || { tail -5 $(LOGS)/routed-image.log; echo "routed-image: $@ not written"; exit 1; }
 	@echo "routed-image: $@"
+
+# Sign-off ECO of the finished layout, on sign-off's own parasitics of it
+# Sign-off reads the finished layout through the folder pre, whose links give it the layout of its [files] pattern.
+ECO := $(BUILD)/eco
+$(STAMPS)/eco.sha: $(FINISHED) constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/eco.tcl signoff/pucch_detector.toml FORCE
+	$(call stamp,$(PNR_LAYOUT) $(SIGNOFF))
+
+$(FINAL): $(STAMPS)/eco.sha
+	@mkdir -p $(@D) $(ECO) $(LOGS) $(BUILD)/pre
+	@ln -sfn ../finish $(BUILD)/pre/final
+	@ln -sfn ../synth $(BUILD)/pre/synth
+	$(SIGNOFF) run signoff/pucch_detector.toml -D flow=$(patsubst build/%,%,$(BUILD))/pre --only parasitics --out $(ECO)/signoff \
+		> $(LOGS)/eco_parasitics.log 2>&1 || { tail -20 $(LOGS)/eco_parasitics.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/eco_parasitics.log
+	FLOW_IN=$(BUILD)/finish/final.odb FLOW_SPEF_DIR=$(ECO)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(ECO) \
+		$(PNR_LAYOUT) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
+	@grep -E '^eco:|^Design area' $(LOGS)/eco.log
+	@for view in odb v spef def; do cp $(ECO)/eco.$$view $(@D)/final.$$view; done
 
 # Netlist checks, which take the netlist as it stands and never run the flow
 CHECKS := build/checks

@@ -19,8 +19,8 @@ set dont_use_cells {sg13g2_decap_* sg13g2_fill_* sg13g2_antennanp sg13g2_sighold
 # Floorplan
 set core_utilization 0.56
 set core_aspect 1.5
-# Size the core for revision B: 1.42 mm2 of cells routed with a tie cell for each tied pin, plus B's cells and margin
-set cell_area_um2 1500000
+# Size the core for revision B: 1.52 mm2 of cells routed with a tie cell for each tied pin, plus B's cells and margin
+set cell_area_um2 1580000
 set core_margin_x_um 10.08
 set core_margin_y_um 11.34
 set site CoreSite
