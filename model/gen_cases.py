@@ -378,6 +378,9 @@ def run_f2_full():
         'PRBs 3 to 5 of the odd slot, with two format 1 resources beside them. The long idle',
         'time after the odd slot covers the decoding. The second subframe has 14 format 2',
         'resources with A from 1 to 13 (A = 1 and 2 included) and two of them DTX.',
+        'Its even page lists a format 1 descriptor after the format 2 resources of PRB 3,',
+        'and its odd page one after those of PRB 4. Each is skipped because its format',
+        'differs from its PRB\'s first descriptor, and gives no result.',
     ])
     start(case, cfg)
     rng = case.rng
@@ -391,7 +394,10 @@ def run_f2_full():
         user.dtx = number in (4, 9)
     even = [(f1_users(rng, 0, 1, count=20), None), (f1_users(rng, 5, 1, count=30), None)]
     odd = [(f1_users(rng, 1, 1, count=20), None), (f1_users(rng, 5, 1, count=30), None)]
-    run_subframe(case, 2, subframe_plans(case, f2, even, odd))
+    plans = subframe_plans(case, f2, even, odd)
+    for plan, prb in zip(plans, (3, 4)):
+        plan.add_word(descriptor_word(kind=1, prb=prb, ncs=prb, noc=1, tag=case.tag()))
+    run_subframe(case, 2, plans)
     return case.finish()
 
 
@@ -757,6 +763,12 @@ def run_prb4():
         'Then the ring is applied with n_prb 1, and subframe 4 has 84 REs per antenna with',
         'format 1 users in PRB 0 only and descriptors at PRBs 1 to 5 that are skipped.',
         'Subframe 6 returns to six PRBs.',
+        'Subframes 8 and 10 run at two PRBs with their slots close together. Page 9 lists',
+        'PRB 0 120 times, 36 resources and 84 further listings that are skipped, so walking',
+        'its PRB 0 takes about 160 cycles. That walk is done ahead, while the lanes still',
+        'work on slot 8, so the lanes start slot 9 at once. Slot 11 starts about 80 cycles',
+        'after the lanes release the bank of slot 9 and is accepted. If the walk waited for',
+        'the lanes, the bank would still be in use and slot 11 would be refused.',
     ])
     start(case, cfg)
     run_subframe(case, 0, prb_subframe(case, 4, 6))
@@ -767,7 +779,34 @@ def run_prb4():
     case.comment('Six PRBs')
     start(case, replace(cfg, n_prb=6))
     run_subframe(case, 6, mixed_subframe(case, f2_count=6))
+    run_close_slots(case, replace(cfg, n_prb=2))
     return case.finish()
+
+
+def run_close_slots(case, cfg):
+    rng = case.rng
+    case.comment('Two PRBs, page 9 with a long PRB 0')
+    start(case, cfg)
+    plans = subframe_plans(case, (), [(f1_users(rng, prb, 1, count=12), None) for prb in (0, 1)],
+                           [(f1_users(rng, 0, 1), 120), (f1_users(rng, 1, 1, count=6), None)])
+    case.desc(plans[0], 8)
+    case.desc(plans[1], 9)
+
+    # Send the slots with one idle cycle after each RE
+    # A slot start restarts the cyclic-shift generator, which needs up to 350 cycles for a slot.
+    case.slot(8, plans[0], gap=1, idle=0)
+
+    # Start slot 11 close behind the release of bank 1
+    # The lanes release it about 1,170 cycles after the last RE of slot 9, and slot 11 starts
+    # 864 cycles, the next two pages and the 336 cycles of slot 10 after it.
+    case.slot(9, plans[1], gap=1, idle=864)
+    later = subframe_plans(case, (), [(f1_users(rng, prb, 1, count=12), None) for prb in (0, 1)],
+                           [(f1_users(rng, prb, 1, count=12), None) for prb in (0, 1)])
+    case.desc(later[0], 10)
+    case.desc(later[1], 11, wait=False)
+    case.slot(10, later[0], gap=1, idle=0)
+    case.comment('Slot 11 starts about 80 cycles after bank 1 is released')
+    case.slot(11, later[1], gap=1)
 
 
 def run_stall():
