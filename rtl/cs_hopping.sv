@@ -20,6 +20,12 @@ module cs_hopping (
   logic [2:0]  symbol;
   logic        busy;
   logic        parity;
+  logic        queued;
+  logic [4:0]  queued_num;
+  logic        start_now;
+  logic        start_later;
+  logic        begin_run;
+  logic [4:0]  run_num;
   logic [7:0]  shift_byte;
   logic [6:0]  folded;
   logic [6:0]  reduced48;
@@ -43,6 +49,28 @@ module cs_hopping (
   assign reduced24 = (reduced48 >= 7'd24) ? reduced48 - 7'd24 : reduced48;
   assign ncs_value = (reduced24 >= 7'd12) ? 4'(reduced24 - 7'd12) : reduced24[3:0];
 
+  // Queue a start of the other parity while a run is busy, and begin it once the run ends
+  // Short slots back to back can start the other parity within a run. Dropping the run would leave its parity
+  // never ready, and its slot would wait for good.
+  assign start_now = start && (!busy || (start_num[0] == parity));
+  assign start_later = start && !start_now;
+  assign begin_run = start_now || (!busy && queued);
+  assign run_num = start_now ? start_num : queued_num;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queued <= 1'b0;
+      queued_num <= '0;
+    end else if (flush) begin
+      queued <= 1'b0;
+    end else if (start_later) begin
+      queued <= 1'b1;
+      queued_num <= start_num;
+    end else if (begin_run && (!start_now || (queued_num[0] == start_num[0]))) begin
+      queued <= 1'b0;
+    end
+  end
+
   // Run 1600 + 56 ns steps, then collect seven symbols
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -58,15 +86,18 @@ module cs_hopping (
     end else if (flush) begin
       busy <= 1'b0;
       ready <= 2'b00;
-    end else if (start) begin
+    end else if (begin_run) begin
       x1 <= 31'd1;
       x2 <= {22'd0, cell_id};
-      steps <= 9'd200 + 9'd7 * {4'd0, start_num};
+      steps <= 9'd200 + 9'd7 * {4'd0, run_num};
       symbol <= '0;
       busy <= 1'b1;
-      parity <= start_num[0];
-      ready[start_num[0]] <= 1'b0;
+      parity <= run_num[0];
+      ready[run_num[0]] <= 1'b0;
     end else if (busy) begin
+      if (start_later) begin
+        ready[start_num[0]] <= 1'b0;
+      end
       x1 <= x1_next;
       x2 <= x2_next;
       if (steps != 9'd0) begin
