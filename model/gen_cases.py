@@ -769,6 +769,13 @@ def run_prb4():
         'work on slot 8, so the lanes start slot 9 at once. Slot 11 starts about 80 cycles',
         'after the lanes release the bank of slot 9 and is accepted. If the walk waited for',
         'the lanes, the bank would still be in use and slot 11 would be refused.',
+        'Subframes 12 to 18 drive the two slots of each subframe back to back with no idle',
+        'cycle, so the odd slot starts while the cyclic-shift generator still runs for the',
+        'even slot. That run must finish and the odd slot\'s run follow it, or the even slot',
+        'never starts in the lanes and the block stops taking descriptors. Subframe 12 has 12',
+        'format 2 users at one PRB, decided against the noise floor, and subframe 14 has 12',
+        'format 1 users in PRB 0. Subframes 16 and 18 run at two PRBs with 6 format 2 users in',
+        'PRB 0 and format 1 users in PRB 1.',
     ])
     start(case, cfg)
     run_subframe(case, 0, prb_subframe(case, 4, 6))
@@ -780,6 +787,7 @@ def run_prb4():
     start(case, replace(cfg, n_prb=6))
     run_subframe(case, 6, mixed_subframe(case, f2_count=6))
     run_close_slots(case, replace(cfg, n_prb=2))
+    run_back_to_back(case, cfg)
     return case.finish()
 
 
@@ -793,7 +801,8 @@ def run_close_slots(case, cfg):
     case.desc(plans[1], 9)
 
     # Send the slots with one idle cycle after each RE
-    # A slot start restarts the cyclic-shift generator, which needs up to 350 cycles for a slot.
+    # The cyclic shifts of a slot take up to 350 cycles from its start, and the gap keeps them ready when the
+    # slot's last RE arrives, which the timing of slot 11 below counts on.
     case.slot(8, plans[0], gap=1, idle=0)
 
     # Start slot 11 close behind the release of bank 1
@@ -807,6 +816,27 @@ def run_close_slots(case, cfg):
     case.slot(10, later[0], gap=1, idle=0)
     case.comment('Slot 11 starts about 80 cycles after bank 1 is released')
     case.slot(11, later[1], gap=1)
+
+
+def run_back_to_back(case, cfg):
+    rng = case.rng
+    case.comment('One PRB, the slots of each subframe back to back')
+    start(case, replace(cfg, n_prb=1))
+    f2 = f2_users(rng, ([0], [0]), 12, tuple(range(1, 14)), dtx=0.2)
+    back_to_back_subframe(case, 12, subframe_plans(case, f2))
+    sides = [[(f1_users(rng, 0, 1, count=12), None)] for _ in range(2)]
+    back_to_back_subframe(case, 14, subframe_plans(case, (), sides[0], sides[1]))
+    case.comment('Two PRBs, the slots of each subframe back to back')
+    start(case, replace(cfg, n_prb=2))
+    for ns in (16, 18):
+        back_to_back_subframe(case, ns, prb_subframe(case, 2, 6))
+
+
+def back_to_back_subframe(case, ns, plans):
+    case.desc(plans[0], ns)
+    case.desc(plans[1], ns + 1)
+    case.slot(ns, plans[0], idle=0)
+    case.slot(ns + 1, plans[1])
 
 
 def run_stall():
