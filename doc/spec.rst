@@ -773,20 +773,24 @@ Outline
 ~~~~~~~
 
 The core is sized from the cell area after the tree, repair and revision B's
-cells, plus the macros, at 56 %. Routed with a tie cell for every tied pin
-(12,400 of them) and its hold cells, the design has 1.43 mm2 of cells.
-Revision B's forecast below adds less than 0.01 mm2, and a margin of
-0.06 mm2 is kept for the placement's spread, so the plan takes 1.50 mm2. The
-core is then (1.50 + 1.02) / 0.56 = 4.50 mm2, or 2,598.24 x 1,731.24 um at
-1.5:1 on the site and row grid. With a margin of 10.08 x 11.34 um for the
-grid, the die is 2,618.40 x 1,753.92 um. This outline is frozen.
+cells, plus the macros, at 56 %. The first routed layout had 1.43 mm2 of
+cells, and the outline was first sized for 1.50 mm2. The fixes of review
+findings R19 to R24 added about 2,200 cells, and the routed layout of run 10,
+with a tie cell for every tied pin (13,400 of them), its hold cells and the
+sign-off ECO's cells, has 1.55 mm2 of cells. Revision B's forecast below adds
+about 120 cells, under 0.01 mm2, and 0.02 mm2 is kept for the placement's
+spread, so the plan takes 1.58 mm2. The core is then (1.58 + 1.02) / 0.56 =
+4.64 mm2, or 2,639.04 x 1,757.70 um at 1.5:1 on the site and row grid. With a
+margin of 10.08 x 11.34 um for the grid, the die is 2,659.20 x 1,780.38 um.
+This outline is frozen again at that size.
 
 Revision B forecast
 ~~~~~~~~~~~~~~~~~~~
 
 Revision B raises the hold uncertainty from 40 to 60 ps and limits every
-core net's transition to 0.7 ns. On revision A's routed database (run 08,
-one extraction read at the slow and the fast corner), the forecast finds:
+core net's transition to 0.7 ns. On revision A's routed database (run 10,
+after the sign-off ECO, one extraction with the technology LEF's via
+resistance read at the slow and the fast corner), the forecast finds:
 
 .. list-table::
    :header-rows: 1
@@ -796,28 +800,28 @@ one extraction read at the slow and the fast corner), the forecast finds:
      - Revision B forecast
      - Limit
    * - Endpoints with hold slack under 20 ps, either corner
-     - 0 (SRAM inputs keep 159 ps at fast)
-     - 0 to repair
+     - 1, no SRAM input (SRAM inputs keep 163 ps at fast)
+     - 1 to repair
      -
    * - Pins over a transition of 0.7 ns at slow
-     - 8
-     - about 8 cells to add or resize
+     - 119
+     - about 120 cells to add or resize
      -
    * - Instances touched by the ECO
      -
-     - about 8 of 82,334
-     - 4 % (3,293)
+     - about 120 of 88,126
+     - 4 % (3,525)
    * - Delay cells, share of standard-cell area
-     - 1.6 %
-     - about 1.6 %
+     - 2.5 %
+     - about 2.5 %
      - 10 %
    * - Utilization
-     - 54.5 %
-     - about 54.5 %
+     - 55.5 %
+     - about 55.5 %
      - 56 %
 
-The forecast rests on the flow's extraction. Sign-off's extraction is about
-12 % slower at the slow corner and faster at the fast one, so B's real count
-is larger, but the margins to the limits are wide. The SRAM inputs were
-repaired to the hold uncertainty plus 60 ps, which keeps them out of B's ECO
-(review finding R8).
+The forecast rests on the flow's extraction, not on sign-off's, whose
+capacitance is 12 % higher at the slow corner and 12 % lower at the fast one,
+so B's real count may be larger, but the margins to the limits are wide. The
+SRAM inputs were repaired to the hold uncertainty plus 60 ps, which keeps
+them out of B's ECO (review finding R8).

@@ -95,3 +95,11 @@ failing test, named in its commit.
      - 0
      - 0
      - not measured
+   * - 10 review fixes, sign-off ECO
+     - GDS, ECO, sign-off slack, electrical, clocks
+     - +0.084 (sign-off slack passes)
+     - 0.000
+     - +0.284 / +0.078
+     - 0
+     - 0
+     - 55.5 %
