@@ -393,6 +393,10 @@ processed gives no format 2 words. The odd slot is then either counted as
 dropped or had no page, so the control processor sees the loss in the
 status words or in the slot numbers of the results.
 
+The cyclic-shift ramp of a slot is computed when the slot starts, in about
+200 + 7 ns + 7 cycles. A slot start of the other parity during that time
+waits for it, so short slots may arrive back to back.
+
 The writer gives up a slot when no RE has arrived for 17,600 cycles (two
 symbol periods) while it receives a slot or waits for the next one. It then
 waits for any slot start. With the front end stopped, the datapath thus
