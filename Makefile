@@ -162,23 +162,41 @@ $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
 	@test -s $@ || { tail -5 $(LOGS)/routed-image.log; echo "routed-image: $@ not written"; exit 1; }
 	@echo "routed-image: $@"
 
-# Sign-off ECO of the finished layout, on sign-off's own parasitics of it
-# Sign-off reads the finished layout through the folder pre, whose links give it the layout of its [files] pattern.
-ECO := $(BUILD)/eco
-$(STAMPS)/eco.sha: $(FINISHED) constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/eco.tcl signoff/pucch_detector.toml FORCE
+# Sign-off ECO of the finished layout, in two passes on sign-off's own parasitics
+# The first pass repairs what sign-off finds on the finished layout, and the second what sign-off still finds on
+# the first pass's result, where the two extractions differ by a few percent on single nets. Sign-off reads a
+# pass's input through the folder view, whose links give it the layout under its [files] pattern.
+ECO1 := $(BUILD)/eco1
+ECO2 := $(BUILD)/eco2
+ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/eco.tcl signoff/pucch_detector.toml
+
+# One pass (name, input folder with final.odb and final.def, output folder)
+define eco_pass
+	@mkdir -p $(3)/view $(LOGS)
+	@ln -sfn ../../$(notdir $(2)) $(3)/view/final
+	@ln -sfn ../../synth $(3)/view/synth
+	$(SIGNOFF) run signoff/pucch_detector.toml -D flow=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
+		> $(LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(LOGS)/$(1)_parasitics.log; exit 1; }
+	@grep -E '^(PASS|FAIL) ' $(LOGS)/$(1)_parasitics.log
+	FLOW_IN=$(2)/final.odb FLOW_SPEF_DIR=$(3)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(3) \
+		$(PNR_LAYOUT) -log $(LOGS)/$(1).log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
+	@grep -E '^eco: (final|[0-9]+ cells|[0-9]+ router|buffer)|^Design area' $(LOGS)/$(1).log
+	@for view in odb v spef def; do cp $(3)/eco.$$view $(3)/final.$$view; done
+endef
+
+$(STAMPS)/eco1.sha: $(FINISHED) $(ECO_INPUTS) FORCE
 	$(call stamp,$(PNR_LAYOUT) $(SIGNOFF))
 
-$(FINAL): $(STAMPS)/eco.sha
-	@mkdir -p $(@D) $(ECO) $(LOGS) $(BUILD)/pre
-	@ln -sfn ../finish $(BUILD)/pre/final
-	@ln -sfn ../synth $(BUILD)/pre/synth
-	$(SIGNOFF) run signoff/pucch_detector.toml -D flow=$(patsubst build/%,%,$(BUILD))/pre --only parasitics --out $(ECO)/signoff \
-		> $(LOGS)/eco_parasitics.log 2>&1 || { tail -20 $(LOGS)/eco_parasitics.log; exit 1; }
-	@grep -E '^(PASS|FAIL) ' $(LOGS)/eco_parasitics.log
-	FLOW_IN=$(BUILD)/finish/final.odb FLOW_SPEF_DIR=$(ECO)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(ECO) \
-		$(PNR_LAYOUT) -log $(LOGS)/eco.log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/eco.log; exit 1; }
-	@grep -E '^eco:|^Design area' $(LOGS)/eco.log
-	@for view in odb v spef def; do cp $(ECO)/eco.$$view $(@D)/final.$$view; done
+$(ECO1)/final.def: $(STAMPS)/eco1.sha
+	$(call eco_pass,eco1,$(BUILD)/finish,$(ECO1))
+
+$(STAMPS)/eco2.sha: $(ECO1)/final.def $(ECO_INPUTS) FORCE
+	$(call stamp,$(PNR_LAYOUT) $(SIGNOFF))
+
+$(FINAL): $(STAMPS)/eco2.sha
+	$(call eco_pass,eco2,$(ECO1),$(ECO2))
+	@mkdir -p $(@D)
+	@for view in odb v spef def; do cp $(ECO2)/final.$$view $(@D)/final.$$view; done
 
 # Netlist checks, which take the netlist as it stands and never run the flow
 CHECKS := build/checks

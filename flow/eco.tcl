@@ -100,6 +100,33 @@ proc report_eco {stage} {
 # Report the layout on sign-off's parasitics
 report_eco "eco: sign-off parasitics"
 
+
+# Buffer each input port that meets logic directly
+# Scan stitching wires the scan inputs after the ports are buffered, and a chain's first flip-flop may stand next
+# to its port, where no repair puts a buffer. The port buffers that repair has since resized, inverted or turned
+# into delay cells still count as buffers, and an antenna diode beside a port is no logic.
+proc buffer_input_ports {} {
+    foreach port [all_inputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || [lsearch -exact {clk_core ring_clk} [get_full_name $port]] >= 0} {
+            continue
+        }
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set logic [lmap pin $loads {
+            set master [get_property [get_cells -of_objects $pin] ref_name]
+            if {[regexp {^sg13g2_(buf|inv|dlygate|antennanp)} $master]} { continue }
+            set pin
+        }]
+        if {[llength $logic] == 0} {
+            continue
+        }
+        lassign [[sta::sta_to_db_inst [[lindex $logic 0] instance]] getLocation] x y
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_port_buffer -net_name eco_port_net
+        puts "eco: buffer at the port [get_full_name $port] for [llength $loads] loads"
+    }
+}
+
 # Placement and pins of each cell and net, to find what the repairs change
 proc cell_places {} {
     set places [dict create]
@@ -197,6 +224,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set places_before [cell_places]
     set pins_before [net_pins]
     global_route -start_incremental
+    if {$round == 1} {
+        buffer_input_ports
+    }
 
     # Buffer the register clock pins that lie far from their leaf buffer
     # A few registers stand 300 um or more from the leaf buffer that clocks them, and the wire's resistance slows
