@@ -203,7 +203,6 @@ CHECKS := build/checks
 CHECK_NETLIST ?= build/flow/final/final.v
 PLACED_NETLIST := $(CHECKS)/place.v
 SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
-SYNTH_STAGES := $(BUILD)/synth/stages
 EQUIVALENCE_DIR = $(realpath build)/checks/equivalence
 EQUIVALENCE_RTL_DIR ?= rtl
 EQUIVALENCE_RTL = $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv $(filter-out $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv,$(sort $(wildcard $(EQUIVALENCE_RTL_DIR)/*.sv)))

@@ -127,6 +127,83 @@ proc buffer_input_ports {} {
     }
 }
 
+# Clock the port registers that sit far behind the others from a nearby leaf of the right latency
+# The tree's trunk wires detour round the band of SRAMs, and a branch beyond it arrives up to 0.8 ns after the mean
+# of the registers at the ports, more than the 0.5 ns that the ports' budgets allow. A copy of a nearby leaf buffer
+# whose arrival is near that mean, fed from the same net as that leaf, clocks such a register instead.
+proc rehang_late_port_registers {} {
+    set registers [lsort -unique [concat [get_fanout -from [all_inputs -no_clocks] -endpoints_only -only_cells] \
+        [get_fanin -to [all_outputs] -startpoints_only -only_cells]]]
+    set arrivals [dict create]
+    foreach cell $registers {
+        if {[get_full_name $cell] eq ""} {
+            continue
+        }
+        set pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {$pin eq "" || [lsearch -exact [lmap clock [get_property $pin clocks] { get_name $clock }] clk_core] < 0} {
+            continue
+        }
+        dict set arrivals [get_full_name $cell] [list [lindex [clock_arrival [get_full_name $pin] slow] 1] \
+            [lindex [clock_arrival [get_full_name $pin] fast] 1]]
+    }
+    set count [dict size $arrivals]
+    set mean_slow [expr {[tcl::mathop::+ {*}[lmap {pin times} $arrivals { lindex $times 0 }]] / $count}]
+    set mean_fast [expr {[tcl::mathop::+ {*}[lmap {pin times} $arrivals { lindex $times 1 }]] / $count}]
+    puts [format "eco: %d port registers on clk_core, mean clock arrival %.3f ns at slow and %.3f ns at fast" $count $mean_slow $mean_fast]
+    set leaves {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clkbuf_leaf_*_clk_core [$inst getName]]} {
+            set output [get_full_name [get_pins [$inst getName]/X]]
+            lappend leaves [list $inst [lindex [clock_arrival $output slow] 1] [lindex [clock_arrival $output fast] 1]]
+        }
+    }
+    set copies 0
+    set copy_nets [dict create]
+    dict for {register times} $arrivals {
+        lassign $times slow fast
+        if {$slow - $mean_slow <= 0.4 && $fast - $mean_fast <= 0.4} {
+            continue
+        }
+        set iterm [[[ord::get_db_block] findInst $register] findITerm CLK]
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        set best_distance 300.0
+        foreach leaf $leaves {
+            lassign $leaf inst leaf_slow leaf_fast
+            if {abs($leaf_slow - $mean_slow) > 0.25 || abs($leaf_fast - $mean_fast) > 0.25} {
+                continue
+            }
+            lassign [$inst getLocation] leaf_x leaf_y
+            set distance [ord::dbu_to_microns [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]]
+            if {$distance < $best_distance} {
+                set best $inst
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: port register %s clocked at %.3f ns has no leaf of the right latency nearby" $register $slow]
+            continue
+        }
+        if {![dict exists $copy_nets $best]} {
+            incr copies
+            set block [ord::get_db_block]
+            set copy [odb::dbInst_create $block [$best getMaster] eco_port_clock_buffer_$copies]
+            set net [odb::dbNet_create $block eco_port_clock_net_$copies]
+            $net setSigType CLOCK
+            [$copy findITerm A] connect [[$best findITerm A] getNet]
+            [$copy findITerm X] connect $net
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            dict set copy_nets $best $net
+        }
+        $iterm disconnect
+        $iterm connect [dict get $copy_nets $best]
+        puts [format "eco: port register %s clocked at %.3f ns now from a copy of %s (%.3f ns), %.0f um away" \
+            $register $slow [$best getName] [lindex [lsearch -inline -index 0 $leaves $best] 1] $best_distance]
+    }
+    return $copies
+}
+
 # Placement and pins of each cell and net, to find what the repairs change
 proc cell_places {} {
     set places [dict create]
@@ -226,6 +303,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         buffer_input_ports
+        rehang_late_port_registers
     }
 
     # Buffer the register clock pins that lie far from their leaf buffer
