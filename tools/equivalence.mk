@@ -18,7 +18,6 @@ define equivalence
 	@echo "equivalence: reference from $(firstword $(EQUIVALENCE_RTL)) and $(words $(wordlist 2,999,$(EQUIVALENCE_RTL))) more files"
 	@$(EQUIVALENCE_REF) --findings $(2)/in/findings.txt -o $(2)/in/ref.v $(EQUIVALENCE_RTL) > $(2)/ref.log 2>&1 || { tail -5 $(2)/ref.log; echo "EQUIVALENCE FAIL"; exit 1; }
 	@python3 -B scripts/netlist.py copy $(1) $(2)/in/net.v --drop-port scan_out $(3) || { echo "EQUIVALENCE FAIL"; exit 1; }
-	@cp -r $(SYNTH_STAGES) $(2)/in/stages
 	@sed -e "s|@LIBS@|$(EQUIVALENCE_LIB_LIST)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@BUDGET@|$(EQUIVALENCE_BUDGET_S)|" \
 		tools/eqcheck_job.yaml.in > $(2)/job.yaml
 	@echo "equivalence: checking $(1) in $(2), up to $(EQUIVALENCE_BUDGET_S) s"
