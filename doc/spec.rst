@@ -779,10 +779,10 @@ Outline
 The core is sized from the cell area after the tree, repair and revision B's
 cells, plus the macros, at 56 %. The first routed layout had 1.43 mm2 of
 cells, and the outline was first sized for 1.50 mm2. The fixes of review
-findings R19 to R24 added about 2,200 cells, and the routed layout of run 10,
+findings R19 to R24 added about 2,200 cells, and the routed layout of run 12,
 with a tie cell for every tied pin (13,400 of them), its hold cells and the
 sign-off ECO's cells, has 1.55 mm2 of cells. Revision B's forecast below adds
-about 120 cells, under 0.01 mm2, and 0.02 mm2 is kept for the placement's
+about 140 cells, under 0.01 mm2, and 0.02 mm2 is kept for the placement's
 spread, so the plan takes 1.58 mm2. The core is then (1.58 + 1.02) / 0.56 =
 4.64 mm2, or 2,639.04 x 1,757.70 um at 1.5:1 on the site and row grid. With a
 margin of 10.08 x 11.34 um for the grid, the die is 2,659.20 x 1,780.38 um.
@@ -792,7 +792,7 @@ Revision B forecast
 ~~~~~~~~~~~~~~~~~~~
 
 Revision B raises the hold uncertainty from 40 to 60 ps and limits every
-core net's transition to 0.7 ns. On revision A's routed database (run 10,
+core net's transition to 0.7 ns. On revision A's routed database (run 12,
 after the sign-off ECO, one extraction with the technology LEF's via
 resistance read at the slow and the fast corner), the forecast finds:
 
@@ -804,20 +804,20 @@ resistance read at the slow and the fast corner), the forecast finds:
      - Revision B forecast
      - Limit
    * - Endpoints with hold slack under 20 ps, either corner
-     - 1, no SRAM input (SRAM inputs keep 163 ps at fast)
-     - 1 to repair
+     - 0 (SRAM inputs keep 152 ps at fast)
+     - 0 to repair
      -
    * - Pins over a transition of 0.7 ns at slow
-     - 119
-     - about 120 cells to add or resize
+     - 138
+     - about 140 cells to add or resize
      -
    * - Instances touched by the ECO
      -
-     - about 120 of 88,126
-     - 4 % (3,525)
+     - about 140 of 87,383
+     - 4 % (3,495)
    * - Delay cells, share of standard-cell area
-     - 2.5 %
-     - about 2.5 %
+     - 2.1 %
+     - about 2.1 %
      - 10 %
    * - Utilization
      - 55.5 %

@@ -103,3 +103,19 @@ failing test, named in its commit.
      - 0
      - 0
      - 55.5 %
+   * - 11 final RTL, two-pass ECO
+     - GDS, ECO, whole sign-off
+     - +0.098 (sign-off +0.085)
+     - 0.000
+     - +0.332 / +0.095 (sign-off worst +0.045)
+     - 0
+     - 0
+     - 55.5 %
+   * - 12 port registers re-clocked
+     - GDS, ECO, whole sign-off
+     - +0.070 (sign-off +0.131)
+     - 0.000
+     - +0.332 / +0.095
+     - 0
+     - 0
+     - 55.5 %
