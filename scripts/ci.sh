@@ -37,7 +37,7 @@ step function signoff run signoff/pucch_detector.toml --only lock,design,bench,m
 step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan
-step equivalence make placed-netlist equivalence CHECK_NETLIST=build/checks/place.v
+step equivalence make placed-netlist equivalence CHECK_NETLIST=build/checks/place.v EQUIVALENCE_HINTS=1
 step early signoff run signoff/pucch_detector.toml --early build/flow/place/place.def --out build/ci/early
 
 if [ "$failed" -gt 0 ]; then
