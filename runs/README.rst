@@ -8,9 +8,12 @@ figures rest on estimated wires; routed figures on the flow's extraction,
 read at both corners, unless a sign-off run is named. The records beside this
 file give the paths, the cause and the fix.
 
-The RTL is frozen from run 07 on (commit "Give each unit its own reset
+The RTL was frozen from run 07 on (commit "Give each unit its own reset
 register"). A later RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+failing test, named in its commit. Two such changes followed: the fixes of
+the second review's findings R19 to R24 (run 10), and the queued cyclic-shift
+generator for a hang that a probe of the bench found (run 11). The RTL of run
+11 is frozen again.
 
 .. list-table::
    :header-rows: 1
