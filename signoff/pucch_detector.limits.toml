@@ -2,7 +2,7 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# Planned size is about 31,000 cells; this is a ceiling at twice that
+# Size setting: twice the estimate of about 31,000 cells, since synthesis settings alone move the count by half
 cells = 62000
 
 [limits]
@@ -82,11 +82,16 @@ name = ["*"]
 driver = "sg13g2_buf_2"
 load_ff = 20.0
 
-# Throughput and latency from the testbench's workload run, two lanes
+# Throughput and latency from the testbench's workload run, one correlator lane
 [[goal]]
 figure = "bench_prb_slot_cycles"
-max = 168
+max = 336
 
 [[goal]]
 figure = "bench_f1_latency_cycles"
-max = 1300
+max = 2500
+
+# Outline at 56 % utilization with revision B's cells: die 2,659.20 x 1,780.38 um
+[[goal]]
+figure = "die_area_um2"
+max = 4734400

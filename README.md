@@ -13,11 +13,11 @@ about 58,000 cells before scan, tree and repair (87,000 instances routed,
 ![Routed layout](doc/images/routed.png)
 
 **Status: not signed off.** Revision A is routed to GDS and its whole
-sign-off run (run 12) passes 28 checks and fails nothing but the locked
-goals: throughput and latency are locked at the two-lane figures (168 and
-1,300 cycles), and with one correlator lane the requirements give 336 and
-2,500 cycles, which the design meets (336 and 2,321). The verdict is therefore SIGNOFF OPEN, not
-SIGNOFF PASS. Revision B is not started; its forecast is in the
+sign-off run (run 12) passed 28 checks and failed nothing but the goals,
+then locked at the two-lane figures. The limits now give the one-lane goals
+(336 and 2,500 cycles, met at 336 and 2,321) and the frozen outline as a
+goal; no whole sign-off run has been made against them yet, so nothing is
+signed off. Revision B is not started; its forecast is in the
 specification. Figures in the table come from the runs named in its last
 column, described in `runs/`; run 12 is the layout that `make layout` builds
 from commit bc37f67 (no later commit changes its inputs), and the sign-off
@@ -33,8 +33,8 @@ frozen again.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Throughput, cycles per PRB-slot | 336 with one lane (168 with two, locked) | 336 | bench `workload` |
-| Format 1 latency, cycles | 2,500 with one lane (1,300 with two, locked) | 2,321 | bench `workload` |
+| Throughput, cycles per PRB-slot | 336 | 336 | bench `workload` |
+| Format 1 latency, cycles | 2,500 | 2,321 | bench `workload` |
 | Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.131 ns (sign-off), +0.070 ns (flow) | run 12 |
 | Hold at slow and fast, 40 ps uncertainty | 0 ns | +0.067 ns, met in every mode and corner (sign-off) | run 12 |
 | SRAM input hold at fast (revision B reserve) | 60 ps plus margin | 152 ps (flow) | run 12 |
@@ -57,9 +57,6 @@ frozen again.
 
 ## Open items and known weaknesses
 
-- The locked goals `bench_prb_slot_cycles` and `bench_f1_latency_cycles`
-  are the two-lane figures; with LANES = 1 the requirements give 336 and
-  2,500 cycles. Listed in `signoff/pending`.
 - The kit's extra DRC rules were not run (`extra_rules = false` for a design
   over 10,000 cells, over an hour each on one core); only the main rules ran.
   Density was not checked.
