@@ -11,7 +11,7 @@ source $flow_dir/corners.tcl
 source $flow_dir/timing.tcl
 read_db $::env(FLOW_IN)
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 

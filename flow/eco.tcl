@@ -7,8 +7,7 @@ file mkdir $out_dir
 set started [clock seconds]
 
 # Read the layout views and the corners of sign-off
-# The cells are timed with the platform's Liberty views, which sign-off reads. The kit's newer views, which the
-# other stages read, put run 08's worst setup path 0.17 ns later than sign-off does.
+# Sign-off's typical corner joins the two of the other stages.
 set signoff_corners {
     slow {slow_1p08V_125C slow_1p08V_125C}
     typ {typ_1p20V_25C typ_1p20V_25C}
@@ -20,14 +19,6 @@ read_lef $tech_lef
 read_lef $cell_lef
 foreach master $sram_masters {
     read_lef $kit/sg13g2_sram/lef/$master.lef
-}
-
-# Keep each via's resistance from the technology LEF, which the routed database and the platform's wire values replace
-set via_resistance [dict create]
-foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
-        dict set via_resistance [$layer getName] [$layer getResistance]
-    }
 }
 
 # Read the cells' timing views
@@ -44,16 +35,9 @@ source $flow_dir/timing.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
-
-# Give each via the technology LEF's resistance, as sign-off's extraction does
-# The platform's wire values give a via a tenth of it. On run 08 that hid 60 % of the resistance of the long nets
-# from the flow's own extraction, and with it the slew and setup misses that sign-off found.
-dict for {via ohms} $via_resistance {
-    set_layer_rc -via $via -resistance [expr {$ohms / 1000.0}]
-}
 
 # Read sign-off's parasitics, one file a corner
 set spef_dir $::env(FLOW_SPEF_DIR)

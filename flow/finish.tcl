@@ -12,7 +12,7 @@ source $flow_dir/timing.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 
 # Fill the rows
 # Plain fillers only: the kit's decap cells break rule M1.b.
@@ -32,7 +32,7 @@ puts [format "finish: wrote %s, %s and %s" $out_dir/final.odb $out_dir/final.def
 # Extract the wires and read them at both corners
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/final.spef
-read_spef $out_dir/final.spef
+read_scaled_spef $out_dir/final.spef
 
 # Report routed timing
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 -scenes slow > $out_dir/setup.rpt

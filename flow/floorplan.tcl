@@ -163,7 +163,7 @@ source $flow_dir/scan_swap.tcl
 
 # Read the constraints, which name the registers as they now stand
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 
 # Pins

@@ -7,9 +7,8 @@ source $flow_dir/timing.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
-read_spef -corner slow $::env(FLOW_SPEF)
-read_spef -corner fast $::env(FLOW_SPEF)
+source $flow_dir/rc.tcl
+read_scaled_spef $::env(FLOW_SPEF)
 
 # Revision B's limits
 set extra_hold_ns 0.020

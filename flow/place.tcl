@@ -18,7 +18,7 @@ foreach master $sram_masters {
 }
 read_db $::env(FLOW_FLOORPLAN)
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 

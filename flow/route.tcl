@@ -12,7 +12,7 @@ source $flow_dir/timing.tcl
 read_db $::env(FLOW_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
-source $wire_rc_file
+source $flow_dir/rc.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layer_bottom-$signal_layer_top
 
@@ -61,7 +61,7 @@ puts [format "route: detailed routing done after %d s" [expr {[clock seconds] - 
 # paths are mended only here.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/route.spef
-read_spef $out_dir/route.spef
+read_scaled_spef $out_dir/route.spef
 report_corners "route: extracted"
 global_route -start_incremental
 unset_case_analysis [get_ports {test_mode scan_en}]

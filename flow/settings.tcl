@@ -7,8 +7,10 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
 set tech_lef $platform_lef/sg13g2_tech.lef
 set cell_lef $platform_lef/sg13g2_stdcell.lef
-set cell_lib_slow $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set cell_lib_fast $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# Time the cells with the platform's Liberty views, which sign-off reads
+# The kit's newer views put run 08's worst setup path 0.17 ns later than sign-off does.
+set cell_lib_slow $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib_fast $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set sram_masters {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
 set wire_rc_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set extraction_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
