@@ -13,6 +13,9 @@ LAYOUT_THREADS := 8
 PNR_LAYOUT := laypnr -threads $(LAYOUT_THREADS) -no_splash -exit
 # Bound the tree's skew, which laypnr's tree builder otherwise spends on data paths (1.3 ns on clk_core)
 CTS_OPTIONS := -max_skew 0.15
+# Estimates from the extraction rules, which laypnr reads after the wire settings
+RC_HOOK := tools/rc_hook.tcl
+export FLOW_RC_HOOK := $(CURDIR)/$(RC_HOOK)
 
 # GDS merge with KLayout's Python module
 GDS_MERGE := $(PYTHON_EXE)
