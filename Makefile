@@ -57,7 +57,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@grep -E '^(synthesis|Note: \[FLOW-040\])' $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, pins and power grid
-$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl $(RC_HOOK) FORCE
 	$(call stamp,$(PNR))
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha
@@ -67,7 +67,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha
 	@grep -E '^floorplan:' $(LOGS)/floorplan.log
 
 # Global placement and scan stitching
-$(STAMPS)/place.sha: $(FLOORPLAN) constraints/func.sdc flow/settings.tcl flow/rc.tcl flow/place.tcl flow/scan_stitch.tcl FORCE
+$(STAMPS)/place.sha: $(FLOORPLAN) constraints/func.sdc flow/settings.tcl flow/rc.tcl $(RC_HOOK) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(PLACED): $(STAMPS)/place.sha
@@ -93,7 +93,7 @@ check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl
 
 # Clock tree
-$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl flow/cts.tcl FORCE
+$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/cts.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT) $(CTS_OPTIONS))
 
 $(CLOCKED): $(STAMPS)/cts.sha
@@ -103,7 +103,7 @@ $(CLOCKED): $(STAMPS)/cts.sha
 	@grep -E '^cts:|^Design area' $(LOGS)/cts.log
 
 # Setup and hold repair at both corners
-$(STAMPS)/repair.sha: $(CLOCKED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl flow/repair.tcl FORCE
+$(STAMPS)/repair.sha: $(CLOCKED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/repair.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(REPAIRED): $(STAMPS)/repair.sha
@@ -113,7 +113,7 @@ $(REPAIRED): $(STAMPS)/repair.sha
 	@grep -E '^repair:|^Design area' $(LOGS)/repair.log
 
 # Global and detailed routing
-$(STAMPS)/route.sha: $(REPAIRED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl flow/route.tcl FORCE
+$(STAMPS)/route.sha: $(REPAIRED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/route.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(ROUTED): $(STAMPS)/route.sha
@@ -123,7 +123,7 @@ $(ROUTED): $(STAMPS)/route.sha
 	@grep -E '^route:|^Design area' $(LOGS)/route.log
 
 # Fill, final views and routed timing
-$(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl flow/finish.tcl FORCE
+$(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(FINISHED): $(STAMPS)/finish.sha
@@ -168,7 +168,7 @@ $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
 # pass's input through the folder view, whose links give it the layout under its [files] pattern.
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
-ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/rc.tcl flow/eco.tcl signoff/pucch_detector.toml
+ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/eco.tcl signoff/pucch_detector.toml
 
 # One pass (name, input folder with final.odb and final.def, output folder)
 define eco_pass

@@ -44,6 +44,7 @@ set spef_dir $::env(FLOW_SPEF_DIR)
 dict for {corner views} $signoff_corners {
     read_spef -corner $corner $spef_dir/[lindex $views 0].spef
 }
+read_sdc $::env(FLOW_SDC)
 
 # Register clock pins whose slew at the typical corner exceeds a bound, as a dict of pin and slew
 proc slow_clock_pins {bound} {
@@ -243,6 +244,7 @@ proc read_extraction {name} {
         close $copy
         read_spef -corner $corner $out_dir/${name}_$corner.spef
     }
+    read_sdc $::env(FLOW_SDC)
 }
 
 # Tell whether the layout meets sign-off's limits and the flow's hold targets

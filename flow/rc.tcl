@@ -72,6 +72,11 @@ foreach corner $corner_names {
     }
 }
 
+# Source the router's own estimate settings
+if {[info exists ::env(FLOW_RC_HOOK)] && $::env(FLOW_RC_HOOK) ne ""} {
+    source $::env(FLOW_RC_HOOK)
+}
+
 # Read an extraction at each corner with that corner's capacitance unit
 proc read_scaled_spef {spef_file} {
     global capacitance_scale corner_names
@@ -97,4 +102,7 @@ proc read_scaled_spef {spef_file} {
         }
         read_spef -corner $corner $copy_file
     }
+
+    # Read the constraints again, whose port budgets count from the clock arrivals on these wires
+    read_sdc $::env(FLOW_SDC)
 }
