@@ -56,29 +56,14 @@ set detail_options [list -bottom_routing_layer $signal_layer_bottom -top_routing
 detailed_route {*}$detail_options
 puts [format "route: detailed routing done after %d s" [expr {[clock seconds] - $started}]]
 
-# Repair timing on the extracted wires and route the changes
-# The wires crowded into the gaps between the SRAMs extract slower than any estimate, and their slew and a few late
-# paths are mended only here.
+# Time the extracted wires
+# Repairs on these wires are left to the sign-off ECO, which locks the rest of the layout. Here they asked for over
+# 1,300 cells that the incremental route then led round the crowded SRAM gaps, and setup fell from +0.025 ns to
+# -1.006 ns at slow.
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $out_dir/route.spef
 read_scaled_spef $out_dir/route.spef
 report_corners "route: extracted"
-global_route -start_incremental
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $final_slew_margin_pct
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin $setup_margin_ns
-lappend hold_cells {*}[repair_hold_with_reserve $::env(FLOW_SDC) $hold_margin_ns $sram_hold_reserve_ns]
-
-# Mend the slew that the hold cells leave at SRAM pins, whose limit is 0.6 ns
-# The test nets are repaired with their case analysis lifted, as at placement, since sign-off judges their slew.
-unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin $final_slew_margin_pct
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-detailed_placement
-global_route -end_incremental
-detailed_route {*}$detail_options
-puts [format "route: detailed routing of the repairs done after %d s" [expr {[clock seconds] - $started}]]
 
 # Count the router's markers and the antenna violations
 set markers 0

@@ -80,8 +80,6 @@ set sram_hold_reserve_ns 0.06
 set routing_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Keep 40 % of each slew limit on global routes, whose estimates found half the slew pins that extraction finds
 set route_slew_margin_pct 40
-# Keep 10 % on the extracted wires, which now carry sign-off's resistance and capacitance at each corner
-set final_slew_margin_pct 10
 
 # Detailed routing and fill
 set antenna_diode sg13g2_antennanp
