@@ -284,3 +284,9 @@ measure: $(FINAL)
 # Every level from the checkout to GDS, then the sign-off command and the project's own checks
 signoff: layout
 	bash scripts/signoff.sh
+
+# Hand-off views and pin order
+include make/views.mk
+
+# Worst paths by class and the flow's correlation with sign-off
+include make/paths.mk
