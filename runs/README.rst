@@ -122,3 +122,11 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - 55.5 %
+   * - 13 sign-off's parasitics in every stage
+     - GDS, ECO, sign-off slack, electrical and clocks
+     - +0.085 (sign-off +0.177)
+     - 0.000
+     - +0.286 / +0.080
+     - 0
+     - 0
+     - 54.6 %
