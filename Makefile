@@ -93,7 +93,7 @@ check-floorplan: $(PLACED)
 	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl
 
 # Clock tree
-$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/cts.tcl FORCE
+$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/clock_tree.tcl flow/cts.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT) $(CTS_OPTIONS))
 
 $(CLOCKED): $(STAMPS)/cts.sha
@@ -280,6 +280,16 @@ measure: $(FINAL)
 		FLOW_SCAN_REPORT=$(BUILD)/place/scan_chains.txt \
 		$(PNR) -log $(LOGS)/measure.log flow/measure.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/measure.log; exit 1; }
 	@grep '^measure:' $(LOGS)/measure.log
+
+# The tree's bars must fail on a layout whose far registers and clock wires are moved
+.PHONY: measure-broken
+measure-broken: $(FINAL)
+	@if FLOW_MEASURE_BREAK=1 FLOW_IN=$(BUILD)/final/final.odb FLOW_SDC=constraints/func.sdc FLOW_SPEF=$(BUILD)/final/final.spef \
+		FLOW_SCAN_REPORT=$(BUILD)/place/scan_chains.txt $(PNR) -log $(LOGS)/measure_broken.log flow/measure.tcl > /dev/null 2>&1; then \
+		echo "measure-broken: FAIL, the broken layout passed"; exit 1; fi
+	@grep -q 'FAIL on clock detours, clk_core spread, port registers at slow, port registers at fast' $(LOGS)/measure_broken.log || \
+		{ echo "measure-broken: FAIL, not every bar failed"; exit 1; }
+	@echo "measure-broken: PASS, every bar of the tree fails on the broken layout"
 
 # Every level from the checkout to GDS, then the sign-off command and the project's own checks
 signoff: layout

@@ -559,6 +559,101 @@ ends on a synchronizer's first stage. ``test_mode`` enables every clock gate
 and bypasses the reset synchronizers. Clock gates stop each unit while it is
 idle: the lanes, the combiner, the decoder and the ring image between uses.
 
+Clock tree
+~~~~~~~~~~
+
+The tree of ``clk_core`` follows the floorplan. The SRAM band across the
+middle of the core blocks Metal1 to Metal4 over its whole length, so a wire
+can pass between the north and south channels only round the band's west or
+east end. No net of the tree is asked to make that passage: the trunk makes
+it once, at the east end, and every branch below it stays on one side.
+
+The centre of the sinks lies on the band, where no cell can stand. The root
+buffer stands beside the ``clk_core`` pin on the south edge, just east of the
+south bank row. From there the trunk runs east along the south edge and north
+through the east region to a junction just east of the band's east end, on
+the band's middle line. This is the free point nearest the centre of the
+sinks, and every region opens onto it.
+
+.. list-table:: Regions of the tree
+   :header-rows: 1
+
+   * - Region
+     - Extent
+     - Trunk from the junction
+     - Sinks
+   * - North
+     - west of the band's east end, north of its middle line
+     - north through the east region, then west along the middle of the
+       north channel
+     - north bank row (pins south), upper half of the band (pins north),
+       lane and combiner logic of the north channel, north half of the west
+       strip
+   * - South
+     - west of the band's east end, south of its middle line
+     - south through the east region, then west along the middle of the
+       south channel
+     - south bank row (pins north), lower half of the band (pins south),
+       lane and combiner logic of the south channel, south half of the west
+       strip
+   * - East
+     - east of the band's east end, the full height of the core
+     - straight to the centre of its sinks
+     - detector, decoder, sequencer, ring and BIST logic
+
+In each region the sinks form up to three groups: the SRAM clock pins, the
+clock gates and the registers. Each group hangs on a tap of its own at the
+centre of its pins, at the end of its own trunk branch, and the tree builder
+makes the tree below each tap. A clock gate whose registers lie on both sides
+of the band stands at the junction, and a buffer beside it drives one gated
+branch to each region, so that its registers are split by region like the
+ungated ones. A gate whose registers lie on one side stays beside them, and
+the builder makes its own tree below it.
+
+Trunk buffers stand at most 400 um apart. The builder balances the tree
+below each tap, but not the taps against each other, so the flow evens them
+out afterwards. A tap whose registers arrive early gets small buffers ahead
+of its branch until they reach the mean of the latest tap. The SRAM taps aim
+0.42 ns before the registers' mean: a macro's read then has more time to its
+capture register, and its inputs need less hold delay. Each SRAM clock pin
+has a buffer of its own beside the macro, which keeps the macro's clock slew
+below its limit of 0.38 ns. The tree below an SRAM tap spreads its macros by
+up to 0.2 ns, so a macro that leads by more than 0.44 ns gets a small buffer
+ahead of its own. Every macro then stays within 0.5 ns of the mean, the
+bound on port skew, should a macro on a port path count among the port
+registers.
+
+The trunk keeps the default routing rule. At global route its wires already
+run mostly on Metal4 and Metal5. The block's tightest routing lies at the
+gap between the two western stores of the band, which the north and south
+branches pass, and around the junction at the band's east end, which all
+traffic between the channels shares. A rule of double width or spacing would
+take tracks there, where none are free. The trunk's wires are at most
+400 um long between buffers, so a wider wire would gain them little.
+
+``ring_clk`` clocks the ring, north of the band near its east end. Its pin
+lies on the south edge beside that of ``clk_core``, so its trunk takes the
+same way to the junction and on to taps for its registers and for its clock
+gate, which are evened out in the same way.
+
+``make measure`` reports three bars of the tree on the routed layout.
+
+* No clock net may leave its regions and come back. Its wire must stay
+  within the box of the regions that its pins lie in, with 50 um to spare,
+  and only a net driven from east of the band may have pins on both sides of
+  it. The report also gives how far the worst wire reaches beyond the box of
+  its own pins.
+* The insertion delay of the ``clk_core`` registers must spread by less than
+  1.43 ns at the slow corner, the spread of the tree that the builder made
+  alone.
+* The ``clk_core`` registers on port paths must arrive within 0.4 ns of the
+  registers' mean clock arrival at the slow and the fast corner, the offset
+  at which the sign-off ECO would clock them from another leaf.
+
+With ``FLOW_MEASURE_BREAK=1`` the script first moves the cells of the longest
+clock net into another region and delays a port register's clock by four
+delay cells, and every bar must then fail.
+
 Unit interfaces
 ---------------
 

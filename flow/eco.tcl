@@ -289,7 +289,10 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     global_route -start_incremental
     if {$round == 1} {
         buffer_input_ports
-        rehang_late_port_registers
+        buffer_output_ports
+        if {$eco_reclock_port_registers} {
+            rehang_late_port_registers
+        }
     }
 
     # Buffer the register clock pins that lie far from their leaf buffer

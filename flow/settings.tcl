@@ -66,9 +66,21 @@ set place_density 0.60
 
 # Clock tree
 set cts_cluster_size 8
+set cts_clocks {clk_core ring_clk}
+set cts_root_buffer sg13g2_buf_16
+set cts_trunk_buffer sg13g2_buf_16
+set cts_trunk_step_um 400.0
+set cts_junction_gap_um 30.0
+set cts_trunk_drift_um 50.0
+set cts_balance_sample 64
+set cts_balance_tolerance_ns 0.04
+set cts_delay_buffer sg13g2_buf_4
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_buffer_gap_um 8.0
 set sram_clock_lead_ns 0.42
+set sram_clock_lead_max_ns 0.44
+# Leave the port registers on their own leaves in the sign-off ECO: the trunk keeps them near the mean
+set eco_reclock_port_registers 0
 
 # Timing repair
 set setup_margin_ns 0.05
