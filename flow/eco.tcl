@@ -4,6 +4,7 @@ set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
 set out_dir $::env(FLOW_OUT)
 file mkdir $out_dir
+file delete -force $out_dir/eco.spef
 set started [clock seconds]
 
 # Read the layout views and the corners of sign-off
@@ -109,6 +110,26 @@ proc buffer_input_ports {} {
         insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $loads -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
             -buffer_name eco_port_buffer -net_name eco_port_net
         puts "eco: buffer at the port [get_full_name $port] for [llength $loads] loads"
+    }
+}
+
+# Buffer each output port whose driver also feeds logic
+# Scan stitching can end a chain on a register that also drives the logic, and sign-off wants a buffer between
+# such a port and the logic.
+proc buffer_output_ports {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    foreach port [all_outputs] {
+        set net [get_nets -quiet -of_objects $port]
+        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+            continue
+        }
+        set box [[lindex [[$block findBTerm [get_full_name $port]] getBPins] 0] getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax])}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax])}]
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $port -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_port_buffer -net_name eco_port_net
+        puts "eco: buffer at the output port [get_full_name $port], whose driver feeds logic"
     }
 }
 
@@ -500,6 +521,11 @@ write_db $out_dir/eco.odb
 write_def $out_dir/eco.def
 write_verilog -remove_cells $filler_cells $out_dir/eco.v
 puts [format "eco: wrote %s, %s and %s" $out_dir/eco.odb $out_dir/eco.def $out_dir/eco.v]
+
+# Extract the layout where no round did
+if {![file exists $out_dir/eco.spef]} {
+    read_extraction eco
+}
 
 # Report timing on the final wires
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3 -scenes slow > $out_dir/setup.rpt
