@@ -300,3 +300,6 @@ include make/views.mk
 
 # Worst paths by class and the flow's correlation with sign-off
 include make/paths.mk
+
+# Revision B, by ECO on revision A's routed layout, and its checks
+include make/revb.mk

@@ -384,8 +384,8 @@ def main():
                         outputs.append(pin)
                 elif pin == "SCD":
                     loads.append(inst)
-                elif components[inst]["master"].startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
-                    todo.append(pin_net.get((inst, "X" if "buf" in components[inst]["master"] else "Y")))
+                elif components[inst]["master"].startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")) and pin == "A":
+                    todo.append(pin_net.get((inst, "Y" if "inv" in components[inst]["master"] else "X")))
         return loads, outputs
 
     flops = [name for name, c in components.items() if c["master"].startswith("sg13g2_sdf")]

@@ -1,38 +1,74 @@
 #!/usr/bin/env bash
-# Sign-off run and the project's own checks
+# Sign-off runs and the project's own checks of both revisions
 
 cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
-mkdir -p build/signoff_checks
+logs=build/signoff_checks
+mkdir -p $logs
+# Extra options of the sign-off command, such as --record
+read -r -a signoff_options <<< "${SIGNOFF_OPTIONS:-}"
 
-# Run one check, log it, and count it
-check() {
-    local name=$1
-    shift
-    local log=build/signoff_checks/$name.log
-    local started=$SECONDS
-    echo "signoff: $name: running"
-    if "$@" > "$log" 2>&1; then
+# Count one result
+count() {
+    local name=$1 status=$2 started=$3
+    if [ "$status" -eq 0 ]; then
         passed=$((passed + 1))
         echo "signoff: $name: PASS after $((SECONDS - started)) s"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "signoff: $name: FAIL after $((SECONDS - started)) s, last lines of $log:"
-        tail -15 "$log" | sed 's/^/    /'
+        echo "signoff: $name: FAIL after $((SECONDS - started)) s, last lines of $logs/$name.log:"
+        tail -15 "$logs/$name.log" | sed 's/^/    /'
     fi
 }
 
-check command signoff run signoff/pucch_detector.toml
+# Run one check, log it, and count it
+check() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "signoff: $name: running"
+    "$@" > "$logs/$name.log" 2>&1
+    count "$name" $? "$started"
+}
+
+# Run the sign-off command, which passes only on SIGNOFF PASS
+# An open verdict, whose failures are all on the pending list, also exits with 0.
+signoff_pass() {
+    set -o pipefail
+    signoff run "$@" 2>&1 | tee /dev/stderr | tail -1 | grep -q '^SIGNOFF PASS'
+}
+
+# Build revision B from revision A's final layout beside A's sign-off run
+# The ECO's passes run the sign-off command only for parasitics, never a whole run.
+echo "signoff: revb-layout: running"
+revb_started=$SECONDS
+make revb > $logs/revb-layout.log 2>&1 &
+revb_build=$!
+
+# Revision A
+check command signoff_pass signoff/pucch_detector.toml "${signoff_options[@]}"
 check scan-flush make scan-flush
 check four-state make four-state
 check equivalence make equivalence
 check check-floorplan make check-floorplan
 check check-place make check-place
+check pin-order-check make pin-order-check
 check measure make measure
 check forecast make forecast
+
+# Revision B
+wait $revb_build
+count revb-layout $? "$revb_started"
+check command-revb signoff_pass signoff/pucch_detector_revb.toml "${signoff_options[@]}"
+check check-revb make check-revb
+check check-revb-floorplan make check-revb-floorplan
+check check-revb-place make check-revb-place
+check scan-flush-revb make scan-flush-revb
+check four-state-revb make four-state-revb
+check equivalence-revb make equivalence-revb
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
