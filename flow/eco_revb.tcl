@@ -305,8 +305,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
                 if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} {
                     continue
                 }
-                set pin [get_pins $pin_name]
-                if {[get_property $pin direction] ne "input"} {
+                set pin [get_pins -quiet $pin_name]
+                if {$pin eq "" || [get_property $pin direction] ne "input"} {
                     continue
                 }
                 dict set detour_loads [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin] 1
