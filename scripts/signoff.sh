@@ -24,6 +24,30 @@ count() {
     fi
 }
 
+# Start one check in the background, and count it when it ends
+background_names=()
+background_pids=()
+background_starts=()
+start() {
+    local name=$1
+    shift
+    echo "signoff: $name: running"
+    "$@" > "$logs/$name.log" 2>&1 &
+    background_names+=("$name")
+    background_pids+=($!)
+    background_starts+=($SECONDS)
+}
+collect() {
+    local index
+    for index in "${!background_pids[@]}"; do
+        wait "${background_pids[$index]}"
+        count "${background_names[$index]}" $? "${background_starts[$index]}"
+    done
+    background_names=()
+    background_pids=()
+    background_starts=()
+}
+
 # Run one check, log it, and count it
 check() {
     local name=$1
@@ -43,10 +67,7 @@ signoff_pass() {
 
 # Build revision B from revision A's final layout beside A's sign-off run
 # The ECO's passes run the sign-off command only for parasitics, never a whole run.
-echo "signoff: revb-layout: running"
-revb_started=$SECONDS
-make revb > $logs/revb-layout.log 2>&1 &
-revb_build=$!
+start revb-layout make revb
 
 # Revision A
 check command signoff_pass signoff/pucch_detector.toml "${signoff_options[@]}"
@@ -59,9 +80,12 @@ check pin-order-check make pin-order-check
 check measure make measure
 check forecast make forecast
 
-# Revision B
-wait $revb_build
-count revb-layout $? "$revb_started"
+# Revision B, with the hand-off views and path reports of both revisions beside its sign-off run
+collect
+start views make views
+start paths make paths
+start paths-revb make paths FINAL_DIR=build/revb/final PATHS=build/paths_revb PATHS_SDC=constraints/revb/func.sdc \
+    PATHS_CONFIG=signoff/pucch_detector_revb.toml PATHS_VIEW_VAR=revb
 check command-revb signoff_pass signoff/pucch_detector_revb.toml "${signoff_options[@]}"
 check check-revb make check-revb
 check check-revb-floorplan make check-revb-floorplan
@@ -69,6 +93,7 @@ check check-revb-place make check-revb-place
 check scan-flush-revb make scan-flush-revb
 check four-state-revb make four-state-revb
 check equivalence-revb make equivalence-revb
+collect
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
