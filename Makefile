@@ -303,3 +303,6 @@ include make/paths.mk
 
 # Revision B, by ECO on revision A's routed layout, and its checks
 include make/revb.mk
+
+# The kit's whole DRC deck on the final GDS, outside sign-off
+include make/drc.mk
