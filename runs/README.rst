@@ -130,3 +130,11 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - 54.6 %
+   * - 14 designed clock tree
+     - GDS, ECO, sign-off slack, electrical and clocks
+     - +0.198 (sign-off +0.232)
+     - 0.000
+     - +0.246 / +0.061
+     - 0
+     - 0
+     - 54.7 %
