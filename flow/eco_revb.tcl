@@ -220,7 +220,14 @@ proc limit_violations {} {
             with_output_to_variable report [list report_check_types $option -violators -scenes $scene]
             foreach line [split $report \n] {
                 if {[regexp {^(\S+)\s+.*\(VIOLATED\)} $line -> pin_name]} {
-                    dict set found $pin_name [get_full_name [get_nets -of_objects [get_pins $pin_name]]]
+                    set pin [get_pins -quiet $pin_name]
+                    if {$pin eq ""} {
+                        set pin [get_ports -quiet $pin_name]
+                    }
+                    if {$pin eq ""} {
+                        error "revb: $pin_name of the limit report is neither a pin nor a port"
+                    }
+                    dict set found $pin_name [get_full_name [get_nets -of_objects $pin]]
                 }
             }
         }
@@ -263,7 +270,8 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set clock_faults [dict create]
     set data_faults 0
     dict for {pin net_name} [limit_violations] {
-        if {[[[ord::get_db_block] findNet $net_name] isDoNotTouch]} {
+        set net [[ord::get_db_block] findNet $net_name]
+        if {$net ne "NULL" && [$net isDoNotTouch]} {
             dict set clock_faults $net_name 1
         } else {
             incr data_faults
