@@ -876,20 +876,23 @@ cells, plus the macros, at 56 %. The first routed layout had 1.43 mm2 of
 cells, and the outline was first sized for 1.50 mm2. The fixes of review
 findings R19 to R24 added about 2,200 cells, and the routed layout of run 12,
 with a tie cell for every tied pin (13,400 of them), its hold cells and the
-sign-off ECO's cells, has 1.55 mm2 of cells. Revision B's forecast below adds
-about 140 cells, under 0.01 mm2, and 0.02 mm2 is kept for the placement's
+sign-off ECO's cells, has 1.55 mm2 of cells. Revision B's forecast on that
+layout added about 140 cells, under 0.01 mm2, and 0.02 mm2 is kept for the placement's
 spread, so the plan takes 1.58 mm2. The core is then (1.58 + 1.02) / 0.56 =
 4.64 mm2, or 2,639.04 x 1,757.70 um at 1.5:1 on the site and row grid. With a
 margin of 10.08 x 11.34 um for the grid, the die is 2,659.20 x 1,780.38 um.
-This outline is frozen again at that size.
+This outline is frozen again at that size. The layout of run 14, with the
+stages timed on sign-off's parasitics and the designed clock tree, has
+1.52 mm2 of cells at 54.7 %, so the frozen outline leaves revision B room.
 
 Revision B forecast
 ~~~~~~~~~~~~~~~~~~~
 
 Revision B raises the hold uncertainty from 40 to 60 ps and limits every
-core net's transition to 0.7 ns. On revision A's routed database (run 12,
-after the sign-off ECO, one extraction with the technology LEF's via
-resistance read at the slow and the fast corner), the forecast finds:
+core net's transition to 0.7 ns. ``make forecast`` reads revision A's final
+layout (run 14, the layout of the signed-off run) with the flow's extraction
+at the slow and the fast corner, which now carries sign-off's resistance and
+corner capacitance, and finds:
 
 .. list-table::
    :header-rows: 1
@@ -899,28 +902,29 @@ resistance read at the slow and the fast corner), the forecast finds:
      - Revision B forecast
      - Limit
    * - Endpoints with hold slack under 20 ps, either corner
-     - 0 (SRAM inputs keep 152 ps at fast)
+     - 0 (SRAM inputs keep 121 ps at fast)
      - 0 to repair
      -
    * - Pins over a transition of 0.7 ns at slow
-     - 138
-     - about 140 cells to add or resize
+     - 541
+     - about 541 cells to add or resize
      -
    * - Instances touched by the ECO
      -
-     - about 140 of 87,383
-     - 4 % (3,495)
+     - about 541 of 84,061
+     - 4 % (3,362)
    * - Delay cells, share of standard-cell area
-     - 2.1 %
-     - about 2.1 %
+     - 0.4 %
+     - about 0.4 %
      - 10 %
    * - Utilization
-     - 55.5 %
-     - about 55.5 %
+     - 54.7 %
+     - about 54.9 %
      - 56 %
 
-The forecast rests on the flow's extraction, not on sign-off's, whose
-capacitance is 12 % higher at the slow corner and 12 % lower at the fast one,
-so B's real count may be larger, but the margins to the limits are wide. The
-SRAM inputs were repaired to the hold uncertainty plus 60 ps, which keeps
-them out of B's ECO (review finding R8).
+Sign-off's own extraction of the same layout finds 594 pins over 0.7 ns at
+slow, 56 at typical and none at fast. The forecast counts one cell for each
+pin. The ECO touches more, because a slew buffer on a long net costs setup
+time on the paths through it, which the ECO then wins back by resizing and
+buffering along those paths. The SRAM inputs were repaired to the hold
+uncertainty plus 60 ps, which keeps them out of B's ECO (review finding R8).
