@@ -80,12 +80,10 @@ check pin-order-check make pin-order-check
 check measure make measure
 check forecast make forecast
 
-# Revision B, with the hand-off views and path reports of both revisions beside its sign-off run
+# Revision B
+# The hand-off views and the path reports run apart, with make views and make paths: beside B's sign-off run they
+# took the machine's memory close to its end.
 collect
-start views make views
-start paths make paths
-start paths-revb make paths FINAL_DIR=build/revb/final PATHS=build/paths_revb PATHS_SDC=constraints/revb/func.sdc \
-    PATHS_CONFIG=signoff/pucch_detector_revb.toml PATHS_VIEW_VAR=revb
 check command-revb signoff_pass signoff/pucch_detector_revb.toml "${signoff_options[@]}"
 check check-revb make check-revb
 check check-revb-floorplan make check-revb-floorplan
@@ -93,7 +91,6 @@ check check-revb-place make check-revb-place
 check scan-flush-revb make scan-flush-revb
 check four-state-revb make four-state-revb
 check equivalence-revb make equivalence-revb
-collect
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
