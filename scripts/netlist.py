@@ -205,6 +205,18 @@ def tie_reset(netlist, port):
     return [(flop.start, flop.end, netlist.replace_pin(flop, "RESET_B", "1'b1"))]
 
 
+def stick_output(netlist, port, value):
+    """Drive an output from a constant through the buffer ahead of it."""
+    source = netlist.driver.get(port)
+    if source is None or source[0] == "assign":
+        raise ValueError(f"no cell drives {port} directly")
+    instance = netlist.instances[source[0]]
+    if "A" not in instance.pins:
+        raise ValueError(f"{instance.cell} {instance.name} ahead of {port} has no input A")
+    print(f"netlist: {port} stuck at {value} through {instance.cell} {instance.name}", flush=True)
+    return [(instance.start, instance.end, netlist.replace_pin(instance, "A", f"1'b{value}"))]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read and edit a flat gate netlist")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -219,6 +231,8 @@ def main():
                          help="open the scan input in the middle of a chain")
     command.add_argument("--tie-reset", action="append", default=[], metavar="PORT",
                          help="tie off the reset of the flip-flop that drives an output")
+    command.add_argument("--stick-output", action="append", default=[], metavar="PORT=VALUE",
+                         help="drive an output from a constant through its buffer")
     arguments = parser.parse_args()
 
     print(f"netlist: reading {arguments.netlist}", flush=True)
@@ -235,6 +249,9 @@ def main():
         edits += cut_scan(netlist, chain)
     for port in arguments.tie_reset:
         edits += tie_reset(netlist, port)
+    for setting in arguments.stick_output:
+        port, value = setting.split("=")
+        edits += stick_output(netlist, port, value)
     write_edits(netlist, edits, arguments.output)
     print(f"netlist: {arguments.output} written", flush=True)
     return 0
