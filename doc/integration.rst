@@ -1,0 +1,242 @@
+PUCCH detector integration guide
+================================
+
+``pucch_detector`` is a flat hard block in IHP SG13G2 that detects the LTE
+PUCCH of a four-antenna small cell at 122.88 MHz. Its die is 2,659.20 x
+1,780.38 um, with the long side east-west, and it holds 14 SRAMs and about
+84,000 routed instances (run 14). This guide tells you where to place it,
+how to join its pins, supplies, clocks and resets, and which views you
+receive. The interface specification gives the ports and protocols, and the
+specification gives the function. It comes in two revisions, A and B, with
+the same pins and outline, which the project's README lists with the run
+that signed each off.
+
+Placement and neighbours
+------------------------
+
+Place the block as it was laid out, with no rotation or mirror, so that each
+edge faces the unit it talks to. The grid banks line the north and the south
+edge for 1,727 um from the west corner (the specification, section
+Floorplan), so the north and south pins sit on the eastern third of those
+edges.
+
+=====  ============================  =================  ============  ==========================
+Edge   Neighbour                     Ports              Pins          Stretch (the frozen floorplan)
+=====  ============================  =================  ============  ==========================
+West   FFT front end                 ``re_*``           144, Metal3   y = 223 to 1,556 um,
+                                                                      between the bank rows
+North  MAC, register ring            ``desc_*``,        214, Metal2   x = 1,757 to 2,639 um,
+       controller, BIST controller   ``ring_*``,                      east of the bank row
+                                     ``bist_*``
+East   control processor side        ``res_*``          66, Metal3    whole edge, 20 um clear
+                                                                      of the corners
+South  clock, reset and test         ``clk_core``,      22, Metal2    x = 1,757 to 2,639 um,
+       control                       ``ring_clk``,                    east of the bank row
+                                     ``rst_*``,
+                                     ``test_mode``,
+                                     ``scan_*``
+=====  ============================  =================  ============  ==========================
+
+The layout fixes only the edge and the stretch of each group. Within a
+stretch it placed the pins in its own order, not by name, so the bits of a
+bus need not be in bit order and groups on one edge may interleave. You
+find every pin with its edge, order and position, and every supply strap,
+in the pin order table beside this guide, which is generated from the
+routed layout.
+
+Supplies
+--------
+
+The block has one supply, ``VDD`` (1.20 V typical), and its ground
+``VSS``. The SRAMs' array supply joins ``VDD`` inside the block. The grid
+has three levels.
+
+=========  ==========  =======  ==========================  ==================================
+Layer      Direction   Width    Pitch of each net           Where
+=========  ==========  =======  ==========================  ==================================
+Metal1     horizontal  0.44 um  every cell row              standard-cell rails
+Metal5     horizontal  2.2 um   37.8 um                     over the SRAMs, across their
+                                                            Metal4 supply pins
+TopMetal1  vertical    5.0 um   75.6 um, the first 37.8 um  whole core height, ``VDD`` and
+                                into the core               ``VSS`` alternating
+=========  ==========  =======  ==========================  ==================================
+
+The TopMetal1 straps are the block's supply pins. TopMetal2 belongs to the
+chip and the block uses none of it. Run your TopMetal2 straps east-west
+across the block and join them with TopVia2 to every TopMetal1 strap of
+the same net that they cross. Metal5 carries no straps over the cell rows,
+because the rails join TopMetal1 directly and Metal5 stays free for
+signals.
+
+IR drop
+~~~~~~~
+
+The specification allows a static drop of 3 % per rail, shared between the
+chip's grid and the block's. Revision A's sign-off measured the drop inside
+the block at the workload's power (69.5 mW at the typical corner), with each
+net fed at its TopMetal1 pins, and found 0.043 % on ``VDD`` and 0.041 % on
+``VSS`` (run 16). Your grid may therefore drop up to about 2.95 % on each
+rail from the pads to the block's TopMetal1 pins. Dynamic drop was not
+analysed.
+
+Clocks
+------
+
+============  =============================  ==============  ================================  ================================
+Clock         Functional mode                Shift mode      Insertion at slow (run 14)        Insertion at fast (run 14)
+============  =============================  ==============  ================================  ================================
+``clk_core``  8.138 ns (122.88 MHz)          40 ns (25 MHz)  2.223 to 2.586 ns, mean 2.431 ns  0.959 to 1.125 ns, mean 1.059 ns
+``ring_clk``  20 ns (50 MHz), asynchronous   40 ns (25 MHz)  1.852 to 1.896 ns, mean 1.862 ns  0.803 to 0.824 ns, mean 0.812 ns
+============  =============================  ==============  ================================  ================================
+
+Insertion runs from the block's clock pin to the clock pins of its
+registers and SRAMs, as ``make measure`` gave it on run 14's layout, which
+the signed-off run rebuilt unchanged. The trunk of each clock runs from a
+root beside its pin on the south edge round the east end of the SRAM band,
+and the SRAM clock pins lead the registers by about 0.4 ns by design (the
+specification, section Clock tree).
+
+The two clocks need no phase relation. They meet only in the ring's apply
+handshake, whose request and acknowledge each pass a two-flop synchronizer
+inside the block.
+
+Port budgets
+~~~~~~~~~~~~
+
+The block's timing leaves each port a budget outside the block. For an
+input it is the time from the clock edge to the pin, and for an output the
+time from the pin to the next clock edge. Each budget counts from the mean
+arrival of the port's clock at the block's registers, not from the clock
+pin. So clock your neighbours' registers when the clock reaches the
+block's registers on average, 2.431 ns after it reaches the block's
+``clk_core`` pin at slow (run 14), and the budgets below are yours. The
+block's port registers sit within 0.08 ns of that mean at slow (run 14,
+sign-off clocks, against a bound of 0.5 ns).
+
+=====  ============  ==============  ===============================================
+Edge   Clock         Budget in, out  Ports
+=====  ============  ==============  ===============================================
+west   ``clk_core``  3.3 ns          ``re_*``
+north  ``clk_core``  3.7 ns, 3.7 ns  ``desc_valid``, ``desc_data``, ``desc_ready``
+north  ``ring_clk``  9.0 ns, 9.0 ns  ``ring_in``, ``ring_shift``, ``ring_apply``,
+                                     ``ring_out``, ``ring_busy``
+north  ``clk_core``  4.0 ns, 4.0 ns  ``bist_*``
+east   ``clk_core``  4.1 ns, 4.1 ns  ``res_ready``, ``res_valid``, ``res_data``
+south  ``clk_core``  4.0 ns, 4.0 ns  ``rst_core_n``, ``test_mode``, ``scan_en``,
+                                     scan chains 0 to 6
+south  ``ring_clk``  4.0 ns, 4.0 ns  ``rst_ring_n``, scan chain 7
+all    its clock     16 ns, 16 ns    every port, in the shift mode
+=====  ============  ==============  ===============================================
+
+The minimum outside delay is 0 ns on every port. The block's timing assumes
+that a cell like ``sg13g2_buf_2`` drives each input and that each output
+drives 20 fF. Every output comes from a flip-flop through a buffer.
+
+Resets
+------
+
+==============  ============  ===============================================================
+Reset           Clock         What it resets
+==============  ============  ===============================================================
+``rst_core_n``  ``clk_core``  datapath, descriptor pages, result buffer, active configuration
+``rst_ring_n``  ``ring_clk``  the ring's shift and handshake control, not its image
+==============  ============  ===============================================================
+
+Both resets are low active, asserted asynchronously and released through a
+two-flop synchronizer on their own clock, so keep each clock running while
+you release its reset. The two are independent, and you may release them
+in either order. The interface specification, section Resets, gives what
+each does alone. After power-up, bring the block into use in this order:
+
+#. Hold both resets low with both clocks running, then release them.
+#. Wait for ``ring_busy`` to fall, shift the 32 bytes of the ring image in,
+   byte 31 first, raise ``ring_apply``, and wait for ``ring_busy`` to fall
+   again. The image has no reset, and the core reset leaves detection off
+   until the first apply.
+#. Let the MAC write a descriptor page, header first, once ``desc_ready``
+   is high, and let the front end send slots.
+
+Scan and BIST
+-------------
+
+Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6
+hold the ``clk_core`` flip-flops and chain 7 the ``ring_clk`` ones. In both
+revisions chains 0 to 6 hold 1,909 flip-flops each and chain 7 holds 262
+(run 16, scan flush). The
+chains are stitched during placement, so take their order from the netlist
+of the revision that you test. For scan shift, set ``test_mode`` and
+``scan_en`` high and run both clocks at up to 25 MHz. ``test_mode`` opens
+every clock gate and bypasses the reset synchronizers. Hold ``test_mode`` and
+``scan_en`` low in function. The block is timed in the functional and the
+shift mode only.
+
+For memory test, raise ``bist_en`` and select one of the 14 SRAMs with
+``bist_sel`` (0 to 7 the grid banks, 8 to 11 the correlation stores, 12 the
+descriptor table, 13 the result buffer). A read that you present in cycle c
+returns on ``bist_dout`` in cycle c + 4. BIST exit acts as a datapath reset
+and keeps the configuration. The interface specification, section BIST,
+gives the details.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of a revision to ``build/views/<revision>/``.
+
+============  ==============================================================
+View          Content
+============  ==============================================================
+GDS           the full layout, with the kit's cell and SRAM layouts merged in
+LEF abstract  outline, signal pins, the TopMetal1 straps as supply pins,
+              obstructions on the layers the block uses, and TopMetal2 free
+Liberty       a timing model of the block's ports at each of the slow
+              (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+              -40 C) corners
+Verilog       the routed flat netlist, with the clock tree and scan chains
+SPEF          the parasitics of the routed layout, one file per corner
+SDC           the constraints of the functional and the shift mode as they
+              apply to the routed block, one file each
+============  ==============================================================
+
+Revisions A and B
+-----------------
+
+Revision B is an ECO on revision A's routed database, signed off as
+``pucch_detector_revb``. It tightens two limits.
+
+===================================  ==========================  ===================================
+Item                                 Revision A                  Revision B
+===================================  ==========================  ===================================
+Hold uncertainty                     40 ps                       60 ps
+Maximum transition, every core net   1.0 ns                      0.7 ns
+Made by                              the whole flow, RTL to GDS  an ECO that adds, resizes or moves
+                                                                 standard cells only
+===================================  ==========================  ===================================
+
+The RTL, the clock tree, the outline, the pins and the SRAM placement are
+frozen between the two. Both revisions have the same pins in the same
+order, so one floorplan slot serves either, but take each revision's
+netlist, parasitics and timing models from its own views. B's ECO added
+1,292 cells and resized 558, 2.4 % of A's instances, and B's port timing
+differs from A's only through those cells (run 15). B's utilization is
+55.1 % against A's 54.7 %.
+
+Open items
+----------
+
+These items remain open, as the project's README lists them.
+
+* The kit's extra DRC rules and density are outside sign-off at this size.
+  They were run on each revision's GDS apart from sign-off, as the README
+  says with its result.
+* Sign-off's register comparison with the RTL rests on random cycles for
+  324 of its 43,669 compare points, multiplier products of the combiner.
+  The separate proof of each revision's routed netlist against the RTL is
+  complete.
+* Four surviving mutants are equivalent by reasoning, not by proof.
+* In the bench run ``reset_core``, whose slots come 2,200 cycles apart, one
+  slot's format 1 results take 2,517 cycles, above the 2,500 limit. On the
+  requirements' timeline (bench run ``workload``) the figure is 2,321.
+* A subframe whose odd slot is lost gives no format 2 words. The loss shows
+  in the status count or in the slot numbers of the results.
+* The timing models leave out ``scan_en`` and ``test_mode``, which both
+  modes hold constant, so a capture mode at the top has no arcs for them.
