@@ -138,3 +138,19 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - 54.7 %
+   * - 15 revision B by ECO
+     - ECO on run 14, GDS, sign-off slack, electrical, clocks and frozen
+     - +0.077 (sign-off +0.085)
+     - 0.000
+     - +0.227 / +0.042 (60 ps uncertainty)
+     - 0
+     - 0
+     - 55.1 %
+   * - 16 both revisions from a clean checkout
+     - whole sign-off of A and B, own checks
+     - A +0.232, B +0.085 (sign-off)
+     - 0.000
+     - A +0.246 / +0.061, B +0.227 / +0.041
+     - 0
+     - 0
+     - A 54.7 %, B 55.1 %

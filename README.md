@@ -7,63 +7,77 @@ PRB-symbol in a correlator lane, despreads the cover codes into per-antenna
 correlation stores, and combines the four antennas into ACK/NACK/DTX
 decisions and maximum-likelihood (20,A) Reed-Muller words, descrambled with
 each user's sequence. It has 14 SRAMs, one correlator lane (LANES = 1) and
-about 58,000 cells before scan, tree and repair (87,000 instances routed,
-13,400 of them tie cells).
+about 58,000 cells before scan, tree and repair (84,000 instances routed,
+13,400 of them tie cells). Revision B (`pucch_detector_revb`) is the same
+design re-closed by an ECO to 60 ps of hold uncertainty and a 0.7 ns
+transition limit.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: not signed off.** Revision A is routed to GDS and its whole
-sign-off run (run 12) passed 28 checks and failed nothing but the goals,
-then locked at the two-lane figures. The limits now give the one-lane goals
-(336 and 2,500 cycles, met at 336 and 2,321) and the frozen outline as a
-goal; no whole sign-off run has been made against them yet, so nothing is
-signed off. Revision B is not started; its forecast is in the
-specification. Figures in the table come from the runs named in its last
-column, described in `runs/`; run 12 is the layout that `make layout` builds
-from commit bc37f67 (no later commit changes its inputs), and the sign-off
-excerpts are in `runs/12-port-register-clocks.rst`.
+**Status: both revisions signed off.** Both revisions were built from a clean
+checkout of commit b3d0004 by `make signoff` (run 16): revision A from the
+RTL to GDS, revision B by its ECO on A's routed layout. The sign-off
+command gave SIGNOFF PASS for `pucch_detector` and SIGNOFF PASS for
+`pucch_detector_revb`, and every own check of both revisions passed. Each
+figure below names the run that made it; the runs are described in
+`runs/`, whose records hold the report excerpts.
 
-The RTL has changed since the freeze of run 07 for the six cases of the
-second review of the plan (review findings R19 to R24 in the review table):
-format 2 descrambling, phase-aligned windows for delayed users, descriptor
-pages tied to slot numbers, a configured number of PUCCH PRBs and an input
-time-out, and for a hang of back-to-back short slots found by a probe of the
-bench. Each change names its reason in its commit, and the RTL of run 11 is
-frozen again.
+| Target | Limit | A | B | Run |
+|---|---|---|---|---|
+| Throughput, cycles per PRB-slot | 336 | 336 | 336 | bench `workload`, run 16 |
+| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | bench `workload`, run 16 |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.232 ns | +0.085 ns | run 16, sign-off slack |
+| Hold WNS at slow and fast | 0 ns, with 40 ps (A) and 60 ps (B) uncertainty | +0.061 ns | +0.041 ns | run 16, sign-off slack |
+| Max transition on core nets, and loads | 1.0 ns (A), 0.7 ns (B), library loads | met | met | run 16, sign-off electrical |
+| Clock pin slew at typical, port skew | 150 ps, 0.5 ns | 93 ps, 0.080 ns | 112 ps, 0.079 ns | run 16, sign-off clocks |
+| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.043 % VDD, 0.041 % VSS | 0.042 % VDD, 0.041 % VSS | run 16, sign-off ir |
+| Power at the workload, typical corner | | 69.5 mW | 69.8 mW | run 16, sign-off power |
+| Utilization | 56 % | 54.7 % | 55.1 % | run 16, sign-off placement |
+| Outline | 1.5:1, long side east-west | die 2,659.20 x 1,780.38 um | the same, frozen | run 16, sign-off goals and frozen |
+| Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | run 16 |
+| Router DRC, antennas, DRC main rules, LVS | 0 | clean | clean | run 16, sign-off routing, antenna, drc, lvs |
+| The kit's extra DRC rules and density | 0 markers | not finished (run stopped under a memory bound) | not finished | `make drc-full-A`, `drc-full-B` |
+| Equivalence of the routed netlist with the RTL | proved | proved (52 s); sign-off equiv and rtl pass | proved (57 s); sign-off equiv and rtl pass | run 16, `make equivalence`, `equivalence-revb` |
+| Scan chains, flushed | 8 | 7 x 1,909 and 262 flip-flops | the same | run 16, `make scan-flush`, `scan-flush-revb` |
+| No unknown control output after reset | | passes | passes | run 16, `make four-state`, `four-state-revb` |
+| RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | the same RTL | run 16, sign-off coverage |
+| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 % | the same RTL | run 16, sign-off mutants |
+| clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.223 to 2.586 ns, 0 nets off their regions | the same tree, frozen | run 16, `make measure` |
+| Hold and delay cells, share of standard-cell area | 10 % (B) | 0.85 % | 1.00 % | run 16, `make measure`, `make check-revb` |
+| B's ECO, instances touched | 4 % of A's | | 2.40 % (2.77 % by sign-off's count) | run 16, `make check-revb`, sign-off goals |
+| Flow against sign-off, setup WNS before the ECO | | -0.191 ns against -0.126 ns | | run 14; run 12's flow was 0.43 ns optimistic |
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Throughput, cycles per PRB-slot | 336 | 336 | bench `workload` |
-| Format 1 latency, cycles | 2,500 | 2,321 | bench `workload` |
-| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.131 ns (sign-off), +0.070 ns (flow) | run 12 |
-| Hold at slow and fast, 40 ps uncertainty | 0 ns | +0.067 ns, met in every mode and corner (sign-off) | run 12 |
-| SRAM input hold at fast (revision B reserve) | 60 ps plus margin | 152 ps (flow) | run 12 |
-| Max transition and load on core nets | 1.0 ns, library loads | met at every corner (sign-off electrical) | run 12 |
-| Clock pin slew, port skew | 150 ps, 0.5 ns | met (sign-off clocks) | run 12 |
-| Static IR drop per rail, fed at the TopMetal1 pins | 3 % (shared with the chip's grid) | 0.065 % VDD, 0.054 % VSS (sign-off ir) | run 12 |
-| Power at the workload (typical corner) | | 71.7 mW (sign-off power) | run 12 |
-| Utilization, cell and macro area over core | 56 % | 55.5 % | run 12, `make measure` |
-| Outline | 1.5:1, long side east-west | die 2,659.20 x 1,780.38 um | run 12 |
-| Signal layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5, grid on Metal1, Metal5 and TopMetal1 | run 12 |
-| Router DRC, antennas, DRC (main rules), LVS | 0 | 0, 0, clean, clean (sign-off routing, antenna, drc, lvs) | run 12 |
-| Equivalence with the RTL, scan held off | proved | routed netlist proved (`make equivalence`, 110 s); sign-off equiv and rtl pass (rtl: 601 of 43,669 points on random cycles) | run 12 |
-| Scan chains | 8, flushed | 7 x 1,909 and 262 flip-flops, flush passes | run 12, `make scan-flush` |
-| No unknown control output after reset | | passes on the routed netlist | run 12, `make four-state` |
-| RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | run 12 sign-off coverage |
-| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 % (survivors listed below) | run 12 sign-off mutants |
-| Clock insertion, clk_core at slow | | 2.05 to 3.48 ns, mean 2.21 ns (SRAM clock pins led, far registers re-clocked) | run 12, `make measure` |
-| Hold cells, share of standard-cell area | | 2.9 % | run 12, `make measure` |
-| B: ECO size, hold cells, utilization (forecast) | 4 %, 10 %, 56 % | about 140 instances, 2.1 %, 55.5 % | run 12, `make forecast` |
+## Release 1.0
+
+Release 1.0 is the layout of commit b3d0004, whose clean `make signoff`
+(run 16) signed off both revisions: `pucch_detector` (revision A) and
+`pucch_detector_revb` (revision B) each gave SIGNOFF PASS, and every own
+check of both passed. Later commits change only documents and run records,
+and the equivalence check's spoiled input. The hand-off views come from
+`make views` on the same layouts, built in the first run of commit d429398,
+whose checks they passed, and `doc/pin_order.csv` is their pin order.
+
+Closed: both revisions' sign-off runs and own checks, the designed clock
+tree with its bars, the flow's parasitics (the stages now read setup within
+0.07 ns of sign-off, against 0.43 ns optimistic before), revision B's ECO
+within 4 % of A's instances, the hand-off views and the integration guide.
+Open: the release bars and the kit's extra DRC rules, as listed below.
 
 ## Open items and known weaknesses
 
-- The kit's extra DRC rules were not run (`extra_rules = false` for a design
-  over 10,000 cells, over an hour each on one core); only the main rules ran.
-  Density was not checked.
+- The release bars (`signoff run --release`) were not run on either
+  revision. Each is a whole sign-off run of about 40 minutes, one at a
+  time, and the clean `make signoff` of both revisions took the time.
+- The kit's extra DRC rules and density lie outside sign-off at this size
+  (`extra_rules = false`, as at a release over 10,000 cells). They were run
+  apart with the kit's deck (`make drc-full-A`), but the run on A's GDS
+  stopped at rule AFil.c under a memory bound set to protect the sign-off
+  run beside it, and no run has finished; the markers of the extra rules
+  and of density are unknown for both revisions.
 - Sign-off's register comparison with the RTL rests on 20,000 random cycles
-  for 601 of its 43,669 compare points (multiplier products of the combiner);
-  the rest is proved. The separate proof of the routed netlist against the
-  RTL is complete.
+  for 324 of its 43,669 compare points (multiplier products of the
+  combiner); the rest is proved. The separate proof of each revision's
+  routed netlist against the RTL is complete.
 - Four mutants survive and are equivalent by reasoning, not by proof: bit 9
   of the captured tap 10 in `lane_window` flips an even number of times
   before its only use; the sequencer's reset bypass acts while its outputs
@@ -78,14 +92,20 @@ frozen again.
   requirements' timeline (`workload`) the figure is 2,321.
 - A subframe whose odd slot is lost gives no format 2 words; the loss shows
   in the status count or in the slot numbers of the results.
-- The clock tree's level-9 net below the band of correlation-store SRAMs
-  feeds buffers above it over 2.9 mm of wire, so one branch arrives about
-  0.8 ns late. The ECO re-clocks the three port registers on it; a tree that
-  avoids the detour is open.
-- The flow's stages extract with the platform's via resistance, a tenth of
-  the technology LEF's that sign-off uses, so their own timing is optimistic
-  on long nets; the ECO works on sign-off's parasitics instead.
-- Revision B is not started.
+- The first `make signoff` of commit d429398 passed A, its own checks and
+  B's own checks, but the kernel's out-of-memory killer stopped B's sign-off
+  run, which then shared the machine with the hand-off views, both path
+  reports and two runs of the kit's whole DRC deck. The views and the path
+  reports now run apart (`make views`, `make paths`); run 16 is the second,
+  clean run.
+- The designed clock tree's junction beside the SRAM band's east end lies in
+  the corridor that all traffic between the channels shares, where the
+  global route's congestion rose; detailed routing ends with no marker.
+- Revision B's ECO touched 3.7 times the forecast's count (2,014 instances
+  for 541 slew pins), because slew buffers on long nets cost setup time that
+  the ECO then wins back; it stays within 4 %.
+- The timing models have no arcs for `scan_en` and `test_mode`, which both
+  modes hold constant.
 
 ## Using it
 
@@ -95,33 +115,56 @@ Verilator, KLayout, OpenROAD, and the synthesis, layout, simulation and
 equivalence tools listed in `tools/README.rst`, which also says which tool
 runs each step.
 
-    make layout          # synthesis, floorplan, placement, tree, routing, sign-off ECO, GDS
+    make layout          # A: synthesis, floorplan, placement, tree, routing, sign-off ECO, GDS
+    make revb            # B: the ECO on A's final layout, and its GDS
+    make signoff         # both revisions, the sign-off command and the project's own checks
+    make views           # hand-off views of both revisions into build/views/
     make ci              # the test command: the steps that CI runs
-    make signoff         # layout, the sign-off command and the project's own checks
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-check, compares freshly generated bench cases with the committed ones,
-runs `signoff` on the lock, design, bench, mutants and coverage, places the
-design, checks its constraints, floorplan and scan chains, proves the placed
-netlist equal to the RTL, and runs the early sign-off on the placed DEF.
+runs `signoff` on the lock, design, bench, mutants and coverage, validates
+revision B's configuration, places the design, checks its constraints,
+floorplan and scan chains, proves the placed netlist equal to the RTL, and
+runs the early sign-off on the placed DEF.
 
-The layout ends with a sign-off ECO in two passes (`make eco`, part of
-`make layout`). Each pass reads the sign-off command's own parasitics of the
-layout before it and repairs slew, load, setup and clock pins on them, since
-the flow's stages extract the long nets faster than sign-off does.
+Every layout stage times the design with sign-off's parasitics: the
+extraction rules' wire resistance, the technology LEF's via resistance,
+capacitance scaled by 1.12 at slow and 0.88 at fast, and the platform's
+Liberty views (`flow/rc.tcl`). The layout ends with a sign-off ECO in two
+passes, which read the sign-off command's own parasitics and repair on them,
+with the rest of the layout locked.
+
+`make signoff` builds A, then B from A beside A's sign-off run, and runs
+the sign-off command on both (`signoff/pucch_detector.toml`,
+`signoff/pucch_detector_revb.toml`); it passes only on SIGNOFF PASS. The
+project's own checks run on both revisions: scan flush through the eight
+chains, the four-state reset check, equivalence of the routed netlist with
+the RTL, the floorplan and placement checks, and for A `make measure` (the
+clock tree's bars and the utilization), `make forecast` and the pin order,
+for B `make check-revb` (instances touched, hold cells, utilization, SRAM
+places). Each own check has a `-broken` target that shows it failing on a
+spoiled input. `make views` writes each revision's GDS, LEF abstract,
+Liberty models at slow, typical and fast, netlist, SPEF per corner and SDC
+per mode, and checks them; `doc/integration.rst` is the guide for the chip
+team, and `doc/pin_order.csv` the generated pin order. `make paths` names
+the worst path of each class on sign-off's parasitics, and
+`make drc-full-A` and `drc-full-B` run the kit's whole DRC deck, extra rules
+included, which sign-off leaves out at this size.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface specification, review table, fixed-point study, layout pictures |
+| `doc/` | specification, interface specification, integration guide, pin order, review table, fixed-point study, layout pictures |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench and the netlist benches |
 | `model/` | bit-exact reference model and bench case generator |
 | `tests/cases/` | generated bench cases |
-| `constraints/` | SDC by mode |
-| `flow/` | floorplan, grid, scan, placement, tree, routing, ECO and GDS scripts |
-| `scripts/` | floorplan, scan and netlist checks; CI and sign-off steps |
-| `tools/` | tool command lines, the synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `constraints/` | SDC by mode, revision B's in `constraints/revb/` |
+| `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views and GDS scripts |
+| `make/` | make fragments for revision B, the views, the path report and the whole DRC deck |
+| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; CI and sign-off steps |
+| `tools/` | tool command lines, the synthesis script, the estimate hook and tool notes |
+| `signoff/` | sign-off configurations of both revisions, locked limits, open items |
 | `runs/` | run table, run records and the sign-off record |
