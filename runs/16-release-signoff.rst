@@ -167,11 +167,23 @@ Clock pin slew at typical was 112 ps, port skew 0.079 ns, static drop
 0.042 % on VDD and 0.041 % on VSS. ``make signoff`` ended with 17 of 17
 checks passed.
 
+Release runs
+------------
+
+``signoff run signoff/pucch_detector.toml --release``, in the same build
+folder after ``make signoff``, took 40 minutes and passed the release bars,
+its record check comparing every figure with the run's own record:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed
+   drc       the kit's extra rules were not run: this is a release of over 10,000 cells
+   SIGNOFF PASS pucch_detector: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
 Not run
 -------
 
-The release bars (``signoff run --release``) were not run on either
-revision. The kit's whole DRC deck, extra rules and density included,
+The release run of revision B had not ended when this record was written. The kit's whole DRC deck, extra rules and density included,
 was started on A's GDS (``make drc-full-A``) beside the sign-off run with a
 memory bound, and stopped at rule AFil.c; it has not finished on either
 revision. The first run of commit d429398 showed why the bound was set:

@@ -61,13 +61,13 @@ Closed: both revisions' sign-off runs and own checks, the designed clock
 tree with its bars, the flow's parasitics (the stages now read setup within
 0.07 ns of sign-off, against 0.43 ns optimistic before), revision B's ECO
 within 4 % of A's instances, the hand-off views and the integration guide.
-Open: the release bars and the kit's extra DRC rules, as listed below.
+Open: revision B's release run and the kit's extra DRC rules, as listed below.
 
 ## Open items and known weaknesses
 
-- The release bars (`signoff run --release`) were not run on either
-  revision. Each is a whole sign-off run of about 40 minutes, one at a
-  time, and the clean `make signoff` of both revisions took the time.
+- The release bars (`signoff run --release`) passed for revision A (SIGNOFF
+  PASS, 29 checks, run 16); revision B's release run had not ended when
+  this was written.
 - The kit's extra DRC rules and density lie outside sign-off at this size
   (`extra_rules = false`, as at a release over 10,000 cells). They were run
   apart with the kit's deck (`make drc-full-A`), but the run on A's GDS
