@@ -180,13 +180,22 @@ its record check comparing every figure with the run's own record:
    drc       the kit's extra rules were not run: this is a release of over 10,000 cells
    SIGNOFF PASS pucch_detector: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
+``signoff run signoff/pucch_detector_revb.toml --release`` on revision B,
+after A's, took 40 minutes and passed as well:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS pucch_detector_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
 Not run
 -------
 
-The release run of revision B had not ended when this record was written. The kit's whole DRC deck, extra rules and density included,
-was started on A's GDS (``make drc-full-A``) beside the sign-off run with a
-memory bound, and stopped at rule AFil.c; it has not finished on either
-revision. The first run of commit d429398 showed why the bound was set:
-the kernel's out-of-memory killer stopped B's sign-off run there while the
-hand-off views, both path reports and two runs of the whole deck ran
-beside it.
+The kit's whole DRC deck, extra rules and density included, has not
+finished on either revision. A first run on A's GDS (``make drc-full-A``),
+started beside the sign-off run with a memory bound, stopped at rule
+AFil.c; a second, without the bound and after ``make signoff``, was still
+in the main rules when this record was written. The first run of commit
+d429398 showed why the bound was set: the kernel's out-of-memory killer
+stopped B's sign-off run there while the hand-off views, both path reports
+and two runs of the whole deck ran beside it.

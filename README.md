@@ -61,19 +61,19 @@ Closed: both revisions' sign-off runs and own checks, the designed clock
 tree with its bars, the flow's parasitics (the stages now read setup within
 0.07 ns of sign-off, against 0.43 ns optimistic before), revision B's ECO
 within 4 % of A's instances, the hand-off views and the integration guide.
-Open: revision B's release run and the kit's extra DRC rules, as listed below.
+Both revisions also passed the release bars (`signoff run --release`,
+SIGNOFF PASS for A with 29 checks and for B with 30, run 16). Open: the
+kit's extra DRC rules, as listed below.
 
 ## Open items and known weaknesses
 
-- The release bars (`signoff run --release`) passed for revision A (SIGNOFF
-  PASS, 29 checks, run 16); revision B's release run had not ended when
-  this was written.
 - The kit's extra DRC rules and density lie outside sign-off at this size
   (`extra_rules = false`, as at a release over 10,000 cells). They were run
-  apart with the kit's deck (`make drc-full-A`), but the run on A's GDS
-  stopped at rule AFil.c under a memory bound set to protect the sign-off
-  run beside it, and no run has finished; the markers of the extra rules
-  and of density are unknown for both revisions.
+  apart with the kit's deck (`make drc-full-A`), but no run has finished:
+  the first on A's GDS stopped at rule AFil.c under a memory bound set to
+  protect the sign-off run beside it, and a second was still in the main
+  rules when this was written. The markers of the extra rules and of
+  density are unknown for both revisions.
 - Sign-off's register comparison with the RTL rests on 20,000 random cycles
   for 324 of its 43,669 compare points (multiplier products of the
   combiner); the rest is proved. The separate proof of each revision's
