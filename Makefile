@@ -143,7 +143,7 @@ define merge_gds
 endef
 
 # GDS of the final layout with the kit's cell and SRAM layouts
-$(STAMPS)/gds.sha: $(FINAL) flow/gds.py FORCE
+$(STAMPS)/gds.sha: $(FINAL) flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(GDS_MERGE))
 
 $(GDS_FILE): $(STAMPS)/gds.sha

@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from fill import add_fill
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
@@ -54,6 +56,9 @@ for gds in gds_files:
 empty = sorted(name for name in kit_cells if layout.cell(name).is_empty())
 if empty:
     sys.exit(f"gds: no layout for {', '.join(empty)}")
+
+# Add the density fill to the top cell
+add_fill(layout, top)
 
 # Write the top cell and what it holds
 result = db.Layout()

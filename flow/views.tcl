@@ -54,9 +54,10 @@ foreach corner $corners {
 read_db $::env(FLOW_IN)
 puts "views: read $::env(FLOW_IN)"
 
-# Write the abstract, with each layer's shapes grown until they merge
+# Write the abstract with every used layer obstructed in full
+# The GDS adds density fill on Metal1 to TopMetal1 that the database lacks, so no gap may be left open.
 if {$view eq "lef"} {
-    write_abstract_lef $out_file
+    write_abstract_lef -bloat_occupied_layers $out_file
 } else {
 
     # Read sign-off's parasitics of each corner, ahead of the constraints, whose port budgets count from the

@@ -49,7 +49,7 @@ $(REVB_FINAL)/final.def: $(REVB_STAMPS)/eco2.sha
 	@for view in odb v def; do cp $(REVB_ECO2)/final.$$view $(@D)/final.$$view; done
 
 # GDS of revision B with the kit's cell and SRAM layouts
-$(REVB_STAMPS)/gds.sha: $(REVB_FINAL)/final.def flow/gds.py FORCE
+$(REVB_STAMPS)/gds.sha: $(REVB_FINAL)/final.def flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(GDS_MERGE))
 
 $(REVB_FINAL)/final.gds: $(REVB_STAMPS)/gds.sha
