@@ -1,21 +1,29 @@
-# The kit's whole DRC deck, extra rules and density included, on each revision's final GDS
+# The kit's extra DRC rules and density rules on each revision's final GDS
 
 DRC_FULL := build/drc_full
-DRC_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
-DRC_PARTS := 4
+DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+DRC_THREADS := 8
 DRC_FULL_A_GDS ?= $(BUILD)/final/final.gds
 DRC_FULL_B_GDS ?= build/revb/final/final.gds
 .PHONY: drc-full-A drc-full-B drc-full-broken
 
-# Run the deck on a GDS as it stands (name, GDS, top cell)
-# The deck's extra rules run on one core and take over an hour at this size.
+# Run the kit's extra and density decks on a GDS as it stands (name, GDS, top cell)
+# Sign-off runs the main rules. These two decks take about an hour at this size and up to 30 GB, so run
+# them alone, never beside a sign-off run.
 define drc_full
 	@test -s $(2) || { echo "drc: FAIL, $(2) is missing"; exit 1; }
 	@rm -rf $(DRC_FULL)/$(1)
 	@mkdir -p $(DRC_FULL)/$(1)
-	-$(PYTHON_EXE) $(DRC_DECK) --path=$(abspath $(2)) --topcell=$(3) --run_dir=$(abspath $(DRC_FULL)/$(1)) --mp=$(DRC_PARTS) \
-		> $(DRC_FULL)/$(1).log 2>&1
-	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --log $(DRC_FULL)/$(1).log
+	@for deck in sg13g2_maximal density; do \
+		echo "drc: $(1) $$deck deck"; \
+		klayout -b -r $(DRC_DECKS)/$$deck.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+			-rd report=$(abspath $(DRC_FULL)/$(1))/$$deck.lyrdb -rd log=$(abspath $(DRC_FULL)/$(1))/$$deck.log \
+			-rd threads=$(DRC_THREADS) -rd run_mode=deep -rd precheck_drc=false -rd density_sanity=false \
+			-rd no_recommended=false -rd drc_json=$(DRC_DECKS)/../../../python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+			-rd drc_json_default=$(DRC_DECKS)/sg13g2_tech_default.json \
+			> $(DRC_FULL)/$(1)/$$deck.out 2>&1 || echo "drc: $$deck deck stopped with status $$?"; \
+	done
+	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --decks sg13g2_maximal density
 endef
 
 drc-full-A:
@@ -24,14 +32,14 @@ drc-full-A:
 drc-full-B:
 	$(call drc_full,B,$(DRC_FULL_B_GDS),pucch_detector)
 
-# The marker count must fail on a small layout with a Metal1 wire under the minimum width
+# The marker count must fail on a small layout with a Metal1 fill tile under the minimum width
 drc-full-broken:
 	@mkdir -p $(DRC_FULL)
 	@$(PYTHON_EXE) -B scripts/drc_markers.py --write-bad $(DRC_FULL)/bad.gds
 	@if $(MAKE) --no-print-directory drc-full-bad > $(DRC_FULL)/broken.log 2>&1; then \
-		echo "drc-full-broken: FAIL, the narrow wire went unnoticed"; exit 1; fi
-	@grep -q 'rule M1.a' $(DRC_FULL)/broken.log || { echo "drc-full-broken: FAIL, rule M1.a not named"; exit 1; }
-	@echo "drc-full-broken: PASS, the marker count fails on a Metal1 wire under the minimum width"
+		echo "drc-full-broken: FAIL, the narrow fill tile went unnoticed"; exit 1; fi
+	@grep -q 'rule M1Fil.a1' $(DRC_FULL)/broken.log || { echo "drc-full-broken: FAIL, rule M1Fil.a1 not named"; exit 1; }
+	@echo "drc-full-broken: PASS, the marker count fails on a Metal1 fill tile under the minimum width"
 
 .PHONY: drc-full-bad
 drc-full-bad:

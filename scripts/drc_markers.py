@@ -4,6 +4,7 @@
 import argparse
 import collections
 import pathlib
+import re
 import sys
 import xml.etree.ElementTree as ElementTree
 
@@ -14,11 +15,11 @@ def write_bad_layout(path):
     layout = db.Layout()
     layout.dbu = 0.001
     cell = layout.create_cell("bad")
-    metal1 = layout.layer(8, 0)
-    # Draw a Metal1 wire of 0.1 um, under the kit's minimum width of 0.16 um
-    cell.shapes(metal1).insert(db.Box(0, 0, 100, 5000))
+    metal1_fill = layout.layer(8, 22)
+    # Draw a Metal1 fill tile of 0.5 um, under the kit's minimum fill width of 1.0 um
+    cell.shapes(metal1_fill).insert(db.Box(0, 0, 500, 5000))
     layout.write(str(path))
-    print(f"drc: wrote {path} with a Metal1 wire under the minimum width")
+    print(f"drc: wrote {path} with a Metal1 fill tile under the minimum width")
 
 
 def count_markers(run_dir):
@@ -46,7 +47,7 @@ def count_markers(run_dir):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run-dir", help="output folder of the kit's DRC run")
-    parser.add_argument("--log", help="log of the kit's DRC run, which must show that it finished")
+    parser.add_argument("--decks", nargs="+", default=[], help="decks whose report and finished log must be in the folder")
     parser.add_argument("--write-bad", help="write a small layout that breaks a Metal1 rule, and stop")
     args = parser.parse_args()
 
@@ -54,11 +55,17 @@ def main():
         write_bad_layout(args.write_bad)
         return 0
 
-    if args.log:
-        text = pathlib.Path(args.log).read_text(errors="replace") if pathlib.Path(args.log).exists() else ""
-        if "Total DRC Run time" not in text:
-            print(f"drc: FAIL, {args.log} does not show a finished run")
+    # Check that each deck finished and wrote its report
+    for deck in args.decks:
+        log = pathlib.Path(args.run_dir) / f"{deck}.log"
+        text = log.read_text(errors="replace") if log.exists() else ""
+        if not re.search(r"KLayout DRC run for \S+ (table|ruleSet) completed", text):
+            print(f"drc: FAIL, {log} does not show a finished run")
             return 1
+        if not (pathlib.Path(args.run_dir) / f"{deck}.lyrdb").exists():
+            print(f"drc: FAIL, the {deck} deck wrote no report")
+            return 1
+        print(f"drc: {deck} deck finished")
 
     result = count_markers(args.run_dir)
     if result is None:
