@@ -132,23 +132,41 @@ $(FINISHED): $(STAMPS)/finish.sha
 		$(PNR_LAYOUT) -log $(LOGS)/finish.log flow/finish.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/finish.log; exit 1; }
 	@grep -E '^finish:|^Design area' $(LOGS)/finish.log
 
-# Merge the kit's cell and SRAM layouts into the GDS of a DEF (DEF, GDS, log)
+# List the nets that density fill keeps clear of (folder with final.odb, SDC, list, log)
+define fill_nets
+	FLOW_IN=$(1)/final.odb FLOW_SDC=$(2) FLOW_OUT=$(3) \
+		$(PNR_LAYOUT) -log $(4) flow/fill_nets.tcl > /dev/null 2>&1 || { tail -20 $(4); exit 1; }
+	@grep -E '^fill nets:' $(4)
+endef
+
+# Merge the kit's cell and SRAM layouts into the GDS of a DEF, with density fill (DEF, GDS, log, fill nets)
 define merge_gds
 	@rm -f $(2)
-	$(GDS_MERGE) flow/gds.py --def $(1) --top pucch_detector --out $(2) \
+	$(GDS_MERGE) flow/gds.py --def $(1) --top pucch_detector --out $(2) --fill-nets $(4) \
 		--masters RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 		> $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@test -s $(2) || { echo "gds: $(2) not written"; exit 1; }
+	@grep -E '^fill: [A-Za-z0-9]+ density' $(3)
 	@tail -1 $(3)
 endef
 
+# Nets of the final layout's setup paths that fill keeps clear of
+FILL_NETS := $(BUILD)/final/fill_nets.txt
+$(STAMPS)/fill-nets.sha: $(FINAL) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl \
+	$(RC_HOOK) flow/fill_nets.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT))
+
+$(FILL_NETS): $(STAMPS)/fill-nets.sha
+	@mkdir -p $(LOGS)
+	$(call fill_nets,$(BUILD)/final,constraints/func.sdc,$@,$(LOGS)/fill_nets.log)
+
 # GDS of the final layout with the kit's cell and SRAM layouts
-$(STAMPS)/gds.sha: $(FINAL) flow/gds.py flow/fill.py FORCE
+$(STAMPS)/gds.sha: $(FINAL) $(FILL_NETS) flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(GDS_MERGE))
 
 $(GDS_FILE): $(STAMPS)/gds.sha
 	@mkdir -p $(@D) $(LOGS)
-	$(call merge_gds,$(FINAL),$@,$(LOGS)/gds.log)
+	$(call merge_gds,$(FINAL),$@,$(LOGS)/gds.log,$(FILL_NETS))
 
 # Picture of the routed layout
 $(STAMPS)/routed-image.sha: $(FINAL) flow/settings.tcl flow/image.tcl FORCE

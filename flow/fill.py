@@ -15,15 +15,20 @@ NO_FILL = 23
 # Metal fill: layer, space to drawn metal, then tile width, height and space of each pass (um)
 # Long tiles follow each layer's routing direction into the channels between wires.
 # The space to drawn metal is held at 0.6 um, over the kit's 0.42, to keep the coupling to signal wires
-# small, since timing is signed off on the routed database without fill.
+# small, since timing is signed off on the routed database without fill. Metal1 takes 0.45 um, so that a
+# 2.4 um tile fits between the rails of a row of filler cells.
 METALS = [
-    ("Metal1", 8, 0.6, [(4.0, 4.0, 0.6), (4.0, 2.0, 0.6), (1.4, 1.4, 0.45)]),
+    ("Metal1", 8, 0.45, [(4.0, 4.0, 0.6), (4.0, 2.4, 0.6), (1.4, 1.4, 0.45)]),
     ("Metal2", 10, 0.6, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
     ("Metal3", 30, 0.6, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
     ("Metal4", 50, 0.6, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
     ("Metal5", 67, 0.6, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
     ("TopMetal1", 126, 3.0, [(8.0, 8.0, 3.0)]),
 ]
+
+# Space of fill to a listed net on its own layer, and overlap kept off it on the layers above and below
+NET_SPACE = 2.0
+NET_OVERLAP = 0.5
 
 # SRAMs use Metal1 to Metal4 inside, so those layers get no fill over them
 SRAM_METALS = {"Metal1", "Metal2", "Metal3", "Metal4"}
@@ -86,22 +91,27 @@ def fill(layout, top, name, layer, region, passes):
         half = microns(layout, space / 2)
         frame = db.Box(-half, -half, microns(layout, width) + half, microns(layout, height) + half)
         remaining = db.Region()
-        top.fill_region(region, cell.cell_index(), frame, None, remaining, db.Vector(0, 0), None)
 
-        # Flatten the tiles into the top cell, which must hold the fill itself
-        instances = [instance for instance in top.each_inst() if instance.cell_index == cell.cell_index()]
-        placed = sum(instance.size() for instance in instances)
-        for instance in instances:
-            instance.flatten()
+        # Place the tiles in a scratch cell, then copy them flat into the top cell
+        # Flattening each tile instance in the top cell took minutes a pass.
+        scratch = layout.create_cell(f"{name}_FILL_{number}_SCRATCH")
+        scratch.fill_region(region, cell.cell_index(), frame, None, remaining, db.Vector(0, 0), None)
+        tiles = db.Region()
+        tiles.insert(scratch.begin_shapes_rec(layout.layer(layer, FILL)))
+        top.shapes(layout.layer(layer, FILL)).insert(tiles)
+        layout.delete_cell(scratch.cell_index())
         layout.delete_cell(cell.cell_index())
-        area += placed * width * height
-        print(f"fill: {name} pass {number}, {placed} tiles of {width} x {height} um", flush=True)
+        area += tiles.count() * width * height
+        print(f"fill: {name} pass {number}, {tiles.count()} tiles of {width} x {height} um", flush=True)
         region = remaining
     return area
 
 
-def add_fill(layout, top):
+def add_fill(layout, top, net_shapes=None):
+    """Fill the top cell, with the shapes of net_shapes (by metal name) kept clear."""
     start = time.time()
+    net_shapes = net_shapes or {}
+    stack = [name for name, _, _, _ in METALS]
     die = top.bbox()
     die_area = square_microns(layout, die.area())
     inside = db.Region(die.enlarged(-microns(layout, EDGE), -microns(layout, EDGE)))
@@ -137,6 +147,13 @@ def add_fill(layout, top):
             drawn += srams
         drawn.merge()
         free = inside - drawn.sized(microns(layout, keep_out - passes[0][2] / 2))
+
+        # Keep the fill clear of the listed nets
+        position = stack.index(name)
+        for neighbour in stack[max(0, position - 1):position + 2]:
+            space = NET_SPACE if neighbour == name else NET_OVERLAP
+            if neighbour in net_shapes:
+                free -= net_shapes[neighbour].sized(microns(layout, space - passes[0][2] / 2))
         fill_area = fill(layout, top, name, layer, free, passes)
         figures[name] = (before / die_area, (before + fill_area) / die_area)
         print(f"fill: {name} density {figures[name][0]:.1%} before, {figures[name][1]:.1%} after, "

@@ -8,11 +8,14 @@ import klayout.db as db
 
 from fill import add_fill
 
+METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--top", required=True)
 parser.add_argument("--masters", nargs="+", required=True)
 parser.add_argument("--out", required=True)
+parser.add_argument("--fill-nets", required=True, help="nets to keep clear of fill, one a line")
 args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
@@ -57,8 +60,38 @@ empty = sorted(name for name in kit_cells if layout.cell(name).is_empty())
 if empty:
     sys.exit(f"gds: no layout for {', '.join(empty)}")
 
+# Collect the wires of the nets that fill keeps clear of
+# A second read of the DEF tags each wire with its net. The GDS itself carries no such tags.
+with open(args.fill_nets) as source:
+    fill_nets = {line.strip() for line in source if line.strip()}
+config = options.lefdef_config
+config.net_property_name = "net"
+options.lefdef_config = config
+tagged = db.Layout()
+tagged.read(args.def_file, options)
+tagged_top = tagged.cell(args.top)
+net_shapes = {}
+found = set()
+for name, layer in METAL_LAYERS.items():
+    index = tagged.find_layer(layer, 0)
+    if index is None:
+        continue
+    region = db.Region()
+    for shape in tagged_top.shapes(index).each():
+        net = str(shape.property("net") or "").replace("\\", "")
+        if net in fill_nets:
+            region.insert(shape.polygon)
+            found.add(net)
+    if tagged.dbu != layout.dbu:
+        sys.exit("gds: the tagged DEF has another database unit")
+    net_shapes[name] = region.merged()
+missing = fill_nets - found
+if missing:
+    sys.exit(f"gds: {len(missing)} listed nets have no wire in {args.def_file}, such as {sorted(missing)[0]}")
+print(f"gds: {len(found)} nets kept clear of fill", flush=True)
+
 # Add the density fill to the top cell
-add_fill(layout, top)
+add_fill(layout, top, net_shapes)
 
 # Write the top cell and what it holds
 result = db.Layout()

@@ -48,13 +48,22 @@ $(REVB_FINAL)/final.def: $(REVB_STAMPS)/eco2.sha
 	@mkdir -p $(@D)
 	@for view in odb v def; do cp $(REVB_ECO2)/final.$$view $(@D)/final.$$view; done
 
+# Nets of revision B's setup paths that fill keeps clear of
+$(REVB_STAMPS)/fill-nets.sha: $(REVB_FINAL)/final.def $(REVB_SDC) constraints/func.sdc flow/settings.tcl flow/corners.tcl \
+	flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/fill_nets.tcl FORCE
+	$(call stamp,$(PNR_LAYOUT))
+
+$(REVB_FINAL)/fill_nets.txt: $(REVB_STAMPS)/fill-nets.sha
+	@mkdir -p $(REVB_LOGS)
+	$(call fill_nets,$(REVB_FINAL),$(REVB_SDC),$@,$(REVB_LOGS)/fill_nets.log)
+
 # GDS of revision B with the kit's cell and SRAM layouts
-$(REVB_STAMPS)/gds.sha: $(REVB_FINAL)/final.def flow/gds.py flow/fill.py FORCE
+$(REVB_STAMPS)/gds.sha: $(REVB_FINAL)/final.def $(REVB_FINAL)/fill_nets.txt flow/gds.py flow/fill.py FORCE
 	$(call stamp,$(GDS_MERGE))
 
 $(REVB_FINAL)/final.gds: $(REVB_STAMPS)/gds.sha
 	@mkdir -p $(REVB_LOGS)
-	$(call merge_gds,$(REVB_FINAL)/final.def,$@,$(REVB_LOGS)/gds.log)
+	$(call merge_gds,$(REVB_FINAL)/final.def,$@,$(REVB_LOGS)/gds.log,$(REVB_FINAL)/fill_nets.txt)
 
 # Checks of revision B, which take the layout as it stands and never run the flow
 
