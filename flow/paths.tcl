@@ -47,35 +47,11 @@ dict for {via ohms} $via_resistance {
 }
 
 # Read sign-off's parasitics, one file a corner, each with its own capacitance unit
-# A capacitance scale other than 1 reads copies whose unit is scaled, so every wire and coupling
-# capacitance grows by it. That serves as an estimate of the density fill, which the database lacks.
 set spef_dir $::env(FLOW_SPEF_DIR)
-set capacitance_scale [expr {[info exists ::env(FLOW_WIRE_CAP_SCALE)] ? $::env(FLOW_WIRE_CAP_SCALE) : 1.0}]
 dict for {corner views} $signoff_corners {
     set spef $spef_dir/[lindex $views 0].spef
     if {![file exists $spef]} {
         error "paths: FAIL, no parasitics $spef for the $corner corner"
-    }
-    if {$capacitance_scale != 1.0} {
-        set source [open $spef]
-        set spef $out_dir/[lindex $views 0]_scaled.spef
-        set copy [open $spef w]
-        set found 0
-        while {[gets $source line] >= 0} {
-            if {[regexp {^\*C_UNIT ([0-9.]+) (\S+)} $line -> value unit]} {
-                puts $copy "*C_UNIT [expr {$value * $capacitance_scale}] $unit"
-                set found 1
-                break
-            }
-            puts $copy $line
-        }
-        fcopy $source $copy
-        close $source
-        close $copy
-        if {!$found} {
-            error "paths: FAIL, no capacitance unit in $spef"
-        }
-        puts "paths: $corner wire capacitance scaled by $capacitance_scale"
     }
     read_spef -corner $corner $spef
 }

@@ -78,3 +78,19 @@ correlation-broken:
 		--break > $(PATHS)/correlation_broken.txt; then echo "correlation-broken: FAIL, the missing hold lines went unnoticed"; exit 1; fi
 	@grep -q 'hold WNS' $(PATHS)/correlation_broken.txt || { echo "correlation-broken: FAIL, the hold lines not named"; exit 1; }
 	@echo "correlation-broken: PASS, the table fails on a log without its hold lines"
+
+# Worst paths with an estimate of the density fill, which neither the database nor sign-off's extraction holds
+# Every net's capacitance is scaled, but those of the nets that fill keeps clear of.
+FILL_ESTIMATE_SCALE ?= 1.10
+FILL_NETS_FILE ?= $(FINAL_DIR)/fill_nets.txt
+FILL_ESTIMATE := $(PATHS)/fill_estimate
+.PHONY: paths-fill-estimate
+paths-fill-estimate:
+	@test -f $(SPEF_DIR)/slow_1p08V_125C.spef || { echo "paths: FAIL, no parasitics in $(SPEF_DIR); run make paths first"; exit 1; }
+	@test -f $(FILL_NETS_FILE) || { echo "paths: FAIL, $(FILL_NETS_FILE) is missing"; exit 1; }
+	@mkdir -p $(FILL_ESTIMATE)/parasitics
+	@for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do \
+		python3 -B scripts/scale_spef.py --scale $(FILL_ESTIMATE_SCALE) --keep $(FILL_NETS_FILE) \
+			$(SPEF_DIR)/$$corner.spef $(FILL_ESTIMATE)/parasitics/$$corner.spef || exit 1; \
+	done
+	@$(MAKE) --no-print-directory paths PATHS=$(FILL_ESTIMATE) SPEF_DIR=$(FILL_ESTIMATE)/parasitics
