@@ -14,15 +14,15 @@ NO_FILL = 23
 
 # Metal fill: layer, space to drawn metal, then tile width, height and space of each pass (um)
 # Long tiles follow each layer's routing direction into the channels between wires.
-# The space to drawn metal is held at 0.6 um, over the kit's 0.42, to keep the coupling to signal wires
+# The space to drawn metal is held at 0.5 um, over the kit's 0.42, to keep the coupling to signal wires
 # small, since timing is signed off on the routed database without fill. Metal1 takes 0.45 um, so that a
 # 2.4 um tile fits between the rails of a row of filler cells.
 METALS = [
     ("Metal1", 8, 0.45, [(4.0, 4.0, 0.6), (4.0, 2.4, 0.6), (1.4, 1.4, 0.45)]),
-    ("Metal2", 10, 0.6, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
-    ("Metal3", 30, 0.6, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
-    ("Metal4", 50, 0.6, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
-    ("Metal5", 67, 0.6, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
+    ("Metal2", 10, 0.5, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
+    ("Metal3", 30, 0.5, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
+    ("Metal4", 50, 0.5, [(4.0, 4.0, 0.6), (1.4, 4.0, 0.5), (4.0, 1.4, 0.5), (1.4, 1.4, 0.45)]),
+    ("Metal5", 67, 0.5, [(4.0, 4.0, 0.6), (4.0, 1.4, 0.5), (1.4, 4.0, 0.5), (1.4, 1.4, 0.45)]),
     ("TopMetal1", 126, 3.0, [(8.0, 8.0, 3.0)]),
 ]
 
