@@ -83,13 +83,19 @@ def fill_cell(layout, name, layer, width, height):
     return cell
 
 
-def fill(layout, top, name, layer, region, passes):
-    """Fill a region in passes of smaller tiles, each kept half a space inside it, and return the area."""
+def fill(layout, top, name, layer, region, obstacles, passes):
+    """Fill a region in passes of smaller tiles and return their area.
+
+    Each pass keeps its tiles half its space inside what is left of the region, and the full distance from
+    each (shapes, distance) pair of obstacles.
+    """
     area = 0.0
     for number, (width, height, space) in enumerate(passes):
         cell = fill_cell(layout, f"{name}_FILL_{number}", layer, width, height)
         half = microns(layout, space / 2)
         frame = db.Box(-half, -half, microns(layout, width) + half, microns(layout, height) + half)
+        for shapes, distance in obstacles:
+            region = region - shapes.sized(microns(layout, distance - space / 2))
         remaining = db.Region()
 
         # Place the tiles in a scratch cell, then copy them flat into the top cell
@@ -146,30 +152,28 @@ def add_fill(layout, top, net_shapes=None):
         if skip:
             drawn += srams
         drawn.merge()
-        free = inside - drawn.sized(microns(layout, keep_out - passes[0][2] / 2))
+        obstacles = [(drawn, keep_out)]
 
         # Keep the fill clear of the listed nets
         position = stack.index(name)
         for neighbour in stack[max(0, position - 1):position + 2]:
-            space = NET_SPACE if neighbour == name else NET_OVERLAP
             if neighbour in net_shapes:
-                free -= net_shapes[neighbour].sized(microns(layout, space - passes[0][2] / 2))
-        fill_area = fill(layout, top, name, layer, free, passes)
+                obstacles.append((net_shapes[neighbour], NET_SPACE if neighbour == name else NET_OVERLAP))
+        fill_area = fill(layout, top, name, layer, inside, obstacles, passes)
         figures[name] = (before / die_area, (before + fill_area) / die_area)
         print(f"fill: {name} density {figures[name][0]:.1%} before, {figures[name][1]:.1%} after, "
               f"{time.time() - start:.0f} s", flush=True)
 
     # Fill Activ between the cells and the SRAMs
     # Device layers lie inside the cell outlines, so only the top cell's own shapes need a keep-out of their own.
-    blocked = cells.sized(microns(layout, CELL_KEEP_OUT - ACTIV_PASSES[0][2] / 2))
+    obstacles = [(cells, CELL_KEEP_OUT)]
     for layer, keep_out in ACTIV_KEEP_OUT:
         index = layout.find_layer(layer, DRAWN)
         if index is not None:
-            blocked += db.Region(top.shapes(index)).sized(microns(layout, keep_out - ACTIV_PASSES[0][2] / 2))
-    blocked.merge()
+            obstacles.append((db.Region(top.shapes(index)), keep_out))
     activ = layer_region(layout, top, ACTIV, [DRAWN], set(sram_masters))
     before = square_microns(layout, (activ - srams).area()) + sram_area(layout, top, ACTIV, sram_masters)
-    fill_area = fill(layout, top, "Activ", ACTIV, inside - blocked, ACTIV_PASSES)
+    fill_area = fill(layout, top, "Activ", ACTIV, inside, obstacles, ACTIV_PASSES)
     figures["Activ"] = (before / die_area, (before + fill_area) / die_area)
     print(f"fill: Activ density {figures['Activ'][0]:.1%} before, {figures['Activ'][1]:.1%} after, "
           f"{time.time() - start:.0f} s", flush=True)
