@@ -14,7 +14,7 @@ define drc_full
 	@test -s $(2) || { echo "drc: FAIL, $(2) is missing"; exit 1; }
 	@rm -rf $(DRC_FULL)/$(1)
 	@mkdir -p $(DRC_FULL)/$(1)
-	@for deck in sg13g2_maximal density; do \
+	@for deck in density sg13g2_maximal; do \
 		echo "drc: $(1) $$deck deck"; \
 		klayout -b -r $(DRC_DECKS)/$$deck.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
 			-rd report=$(abspath $(DRC_FULL)/$(1))/$$deck.lyrdb -rd log=$(abspath $(DRC_FULL)/$(1))/$$deck.log \
@@ -23,7 +23,7 @@ define drc_full
 			-rd drc_json_default=$(DRC_DECKS)/sg13g2_tech_default.json \
 			> $(DRC_FULL)/$(1)/$$deck.out 2>&1 || echo "drc: $$deck deck stopped with status $$?"; \
 	done
-	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --decks sg13g2_maximal density
+	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --decks density sg13g2_maximal
 endef
 
 drc-full-A:
