@@ -44,3 +44,26 @@ drc-full-broken:
 .PHONY: drc-full-bad
 drc-full-bad:
 	$(call drc_full,bad,$(DRC_FULL)/bad.gds,bad)
+
+# Run the kit's extra-rule deck in tiles, side by side (name, GDS, top cell)
+# On the whole die the deck had run for over an hour on one core without a single rule's result. Each tile is
+# cut with 30 um of margin, more than the deck's longest reach (20 um, latch-up), and only markers centred
+# in a tile's core count, so that the cuts' own width and area markers drop out.
+DRC_TILE_JOBS := 11
+define drc_tiles
+	@test -s $(2) || { echo "drc: FAIL, $(2) is missing"; exit 1; }
+	@rm -rf $(DRC_FULL)/$(1)_tiles
+	$(PYTHON_EXE) -B scripts/drc_tiles.py --gds $(abspath $(2)) --top $(3) --out $(DRC_FULL)/$(1)_tiles | tail -1
+	@cd $(DRC_FULL)/$(1)_tiles && ls tile_*.gds | sed 's/\.gds$$//' | xargs -P $(DRC_TILE_JOBS) -I TILE \
+		sh -c 'klayout -b -r $(DRC_DECKS)/sg13g2_maximal.drc -rd input=$$PWD/TILE.gds -rd topcell=$(3) \
+			-rd report=$$PWD/TILE.lyrdb -rd log=$$PWD/TILE.log -rd threads=1 -rd run_mode=deep -rd no_recommended=false \
+			> TILE.out 2>&1 || echo "drc: TILE stopped with status $$?"'
+	python3 -B scripts/drc_markers.py --tiles $(DRC_FULL)/$(1)_tiles/tiles.json --tile-dir $(DRC_FULL)/$(1)_tiles
+endef
+
+.PHONY: drc-tiles-A drc-tiles-B
+drc-tiles-A:
+	$(call drc_tiles,A,$(DRC_FULL_A_GDS),pucch_detector)
+
+drc-tiles-B:
+	$(call drc_tiles,B,$(DRC_FULL_B_GDS),pucch_detector)

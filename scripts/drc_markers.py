@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import pathlib
 import re
 import sys
@@ -44,11 +45,52 @@ def count_markers(run_dir):
     return reports, counts
 
 
+def count_tile_markers(run_dir, tile_list, deck):
+    """Count each tile's markers whose centre lies in the tile's core, so that the cuts' own markers drop out."""
+    listing = json.loads(pathlib.Path(tile_list).read_text())
+    counts = collections.Counter()
+    dropped = 0
+    for tile in listing["tiles"]:
+        log = pathlib.Path(run_dir) / f"{tile['name']}.log"
+        text = log.read_text(errors="replace") if log.exists() else ""
+        if not re.search(r"KLayout DRC run for \S+ (table|ruleSet) completed", text):
+            print(f"drc: FAIL, {log} does not show a finished run")
+            return None
+        report = pathlib.Path(run_dir) / f"{tile['name']}.lyrdb"
+        try:
+            items = ElementTree.parse(report).getroot().find("items")
+        except (OSError, ElementTree.ParseError) as error:
+            print(f"drc: FAIL, {report} cannot be read: {error}")
+            return None
+        if items is None:
+            print(f"drc: FAIL, {report} has no item list")
+            return None
+        left, bottom, right, top = tile["core"]
+        for item in items.findall("item"):
+            category = item.findtext("category", default="").strip("'")
+            text = " ".join(value.text or "" for value in item.iter("value"))
+            points = [(float(x), float(y)) for x, y in re.findall(r"(-?\d+(?:\.\d+)?),(-?\d+(?:\.\d+)?)", text)]
+            if not points:
+                print(f"drc: FAIL, a {category} marker of {report} has no place")
+                return None
+            x = (min(p[0] for p in points) + max(p[0] for p in points)) / 2
+            y = (min(p[1] for p in points) + max(p[1] for p in points)) / 2
+            if left <= x < right and bottom <= y < top:
+                counts[category] += 1
+            else:
+                dropped += 1
+    print(f"drc: {deck} deck finished on {len(listing['tiles'])} tiles, "
+          f"{dropped} markers in the tiles' margins left out")
+    return counts
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--run-dir", help="output folder of the kit's DRC run")
     parser.add_argument("--decks", nargs="+", default=[], help="decks whose report and finished log must be in the folder")
     parser.add_argument("--write-bad", help="write a small layout that breaks a Metal1 rule, and stop")
+    parser.add_argument("--tiles", help="tile list of a deck run in tiles, whose reports lie in --tile-dir")
+    parser.add_argument("--tile-dir", help="folder of the tiles' reports and logs")
     args = parser.parse_args()
 
     if args.write_bad:
@@ -67,11 +109,21 @@ def main():
             return 1
         print(f"drc: {deck} deck finished")
 
-    result = count_markers(args.run_dir)
-    if result is None:
+    counts = collections.Counter()
+    if args.run_dir:
+        result = count_markers(args.run_dir)
+        if result is None:
+            return 1
+        reports, counts = result
+        print(f"drc: read {len(reports)} marker databases in {args.run_dir}")
+    elif not args.tiles:
+        print("drc: FAIL, neither a run folder nor a tile list given")
         return 1
-    reports, counts = result
-    print(f"drc: read {len(reports)} marker databases in {args.run_dir}")
+    if args.tiles:
+        tile_counts = count_tile_markers(args.tile_dir, args.tiles, "sg13g2_maximal")
+        if tile_counts is None:
+            return 1
+        counts.update(tile_counts)
     for category, count in sorted(counts.items()):
         print(f"drc: rule {category}: {count} markers")
     total = sum(counts.values())
