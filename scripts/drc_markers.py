@@ -49,6 +49,7 @@ def count_tile_markers(run_dir, tile_list, deck):
     """Count each tile's markers whose centre lies in the tile's core, so that the cuts' own markers drop out."""
     listing = json.loads(pathlib.Path(tile_list).read_text())
     counts = collections.Counter()
+    seen = set()
     dropped = 0
     for tile in listing["tiles"]:
         log = pathlib.Path(run_dir) / f"{tile['name']}.log"
@@ -68,7 +69,22 @@ def count_tile_markers(run_dir, tile_list, deck):
         left, bottom, right, top = tile["core"]
         for item in items.findall("item"):
             category = item.findtext("category", default="").strip("'")
+            cell = item.findtext("cell", default="").strip("'")
             text = " ".join(value.text or "" for value in item.iter("value"))
+
+            # Drop markers inside the cut copies of cells, which the clip names NAME$N
+            # Such copies exist only where a cell crosses a cut, in a tile's margin.
+            if "$" in cell:
+                dropped += 1
+                continue
+
+            # Count a marker inside a whole cell once, in the cell's own coordinates
+            if cell != listing.get("top", "pucch_detector"):
+                if (category, cell, text) not in seen:
+                    seen.add((category, cell, text))
+                    counts[category] += 1
+                continue
+
             points = [(float(x), float(y)) for x, y in re.findall(r"(-?\d+(?:\.\d+)?),(-?\d+(?:\.\d+)?)", text)]
             if not points:
                 print(f"drc: FAIL, a {category} marker of {report} has no place")

@@ -47,7 +47,7 @@ def main():
             tiles.append({"name": name, "core": core})
             print(f"tiles: {name} core {core[0]:.0f} {core[1]:.0f} {core[2]:.0f} {core[3]:.0f}", flush=True)
 
-    (out / "tiles.json").write_text(json.dumps({"gds": args.gds, "overlap": args.overlap, "tiles": tiles}, indent=1))
+    (out / "tiles.json").write_text(json.dumps({"gds": args.gds, "top": args.top, "overlap": args.overlap, "tiles": tiles}, indent=1))
     print(f"tiles: {len(tiles)} tiles of {args.tile:.0f} um with {args.overlap:.0f} um of margin in {out}")
     return 0
 
