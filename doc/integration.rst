@@ -186,8 +186,10 @@ Hand-off views
 View          Content
 ============  ==============================================================
 GDS           the full layout, with the kit's cell and SRAM layouts merged in
+              and density fill on Activ, Metal1 to Metal5 and TopMetal1
 LEF abstract  outline, signal pins, the TopMetal1 straps as supply pins,
-              obstructions on the layers the block uses, and TopMetal2 free
+              Metal1 to Metal5 and TopMetal1 obstructed over the whole
+              outline, and TopMetal2 free
 Liberty       a timing model of the block's ports at each of the slow
               (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
               -40 C) corners
@@ -196,6 +198,25 @@ SPEF          the parasitics of the routed layout, one file per corner
 SDC           the constraints of the functional and the shift mode as they
               apply to the routed block, one file each
 ============  ==============================================================
+
+Density fill
+------------
+
+The block's GDS carries its own density fill, so you must not fill over its
+outline on Activ, GatPoly or Metal1 to TopMetal1. TopMetal2 is left to the
+chip, whose supply straps and fill there must bring TopMetal2 to the kit's
+global minimum of 25 %. The fill lies in the GDS alone, in the block's top
+cell, on the kit's filler datatype 22. The routed database, the netlist and
+the SPEF have none of it.
+
+The fill keeps 0.5 um from drawn metal (0.45 um on Metal1, 3 um on
+TopMetal1) and 1.1 um from every cell's outline on Activ. It keeps 2 um
+from the wires of every net on a setup path at slow with under 1 ns of
+slack, and it leaves the layers above and below those wires free. Sign-off
+extracts no fill, so its effect on timing is an estimate. With the
+capacitance of every other net 10 % higher, the worst setup slack at slow
+is +0.223 ns for revision A and +0.070 ns for B, against +0.232 ns and
++0.085 ns without fill (run 17).
 
 Revisions A and B
 -----------------
@@ -225,9 +246,13 @@ Open items
 
 These items remain open, as the project's README lists them.
 
-* The kit's extra DRC rules and density are outside sign-off at this size.
-  They were run on each revision's GDS apart from sign-off, as the README
-  says with its result.
+* TopMetal2 is at 0 % against the kit's global minimum of 25 % (rule
+  TM2.c). Your TopMetal2 straps and fill over the block must bring it.
+* The fill's effect on timing is an estimate, as the section Density fill
+  says.
+* The kit's extra DRC rules lie outside sign-off at this size. They were
+  run on each revision's GDS apart from sign-off, as the README says with
+  their result.
 * Sign-off's register comparison with the RTL rests on random cycles for
   324 of its 43,669 compare points, multiplier products of the combiner.
   The separate proof of each revision's routed netlist against the RTL is

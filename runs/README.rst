@@ -154,3 +154,11 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - A 54.7 %, B 55.1 %
+   * - 17 density fill, both revisions from a clean checkout
+     - whole sign-off of A and B at the release bars, own checks, the kit's density and extra decks
+     - A +0.232, B +0.085 (sign-off); fill estimated A +0.223, B +0.070
+     - 0.000
+     - A +0.246 / +0.061, B +0.227 / +0.041
+     - 0
+     - 0
+     - A 54.7 %, B 55.1 %

@@ -15,12 +15,17 @@ transition limit.
 ![Routed layout](doc/images/routed.png)
 
 **Status: both revisions signed off.** Both revisions were built from a clean
-checkout of commit b3d0004 by `make signoff` (run 16): revision A from the
-RTL to GDS, revision B by its ECO on A's routed layout. The sign-off
-command gave SIGNOFF PASS for `pucch_detector` and SIGNOFF PASS for
+checkout of commit f8a2e68 by `make signoff` with the release bars
+(run 17): revision A from the RTL to GDS, revision B by its ECO on A's
+routed layout, each GDS with its density fill. The sign-off command gave
+SIGNOFF PASS for `pucch_detector` and SIGNOFF PASS for
 `pucch_detector_revb`, and every own check of both revisions passed. Each
 figure below names the run that made it; the runs are described in
-`runs/`, whose records hold the report excerpts.
+`runs/`, whose records hold the report excerpts. The routed databases are
+those of run 16 (the same DEF checksums), so the figures that rest on them
+are the same in runs 16 and 17; only the GDS has changed, by its fill.
+Later commits change only documents, the tool notes and the
+`make drc-full` and `drc-tiles` targets.
 
 | Target | Limit | A | B | Run |
 |---|---|---|---|---|
@@ -35,8 +40,11 @@ figure below names the run that made it; the runs are described in
 | Utilization | 56 % | 54.7 % | 55.1 % | run 16, sign-off placement |
 | Outline | 1.5:1, long side east-west | die 2,659.20 x 1,780.38 um | the same, frozen | run 16, sign-off goals and frozen |
 | Signal layers | Metal1 to Metal5 | Metal2 to Metal5 | Metal2 to Metal5 | run 16 |
-| Router DRC, antennas, DRC main rules, LVS | 0 | clean | clean | run 16, sign-off routing, antenna, drc, lvs |
-| The kit's extra DRC rules and density | 0 markers | not finished (run stopped under a memory bound) | not finished | `make drc-full-A`, `drc-full-B` |
+| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | run 17, sign-off routing, antenna, drc, lvs |
+| The kit's density rules, filled GDS | 0 markers | TM2.c only: TopMetal2 0 %, left to the chip | TM2.c only | run 17, `make drc-full-A`, `drc-full-B` |
+| Global density, Activ and Metal1 to TopMetal1 | 35 % (TopMetal1 25 %) | 36.4, 36.9, 36.5, 35.9, 40.7, 45.3, 43.7 % | 36.5, 36.4, 36.0, 35.9, 41.0, 46.2, 43.7 % | run 17, the kit's density deck |
+| The kit's extra DRC rules | 0 markers | 0, in 24 tiles with 30 um of margin | running when this was written | run 17, `make drc-tiles-A`, `drc-tiles-B` |
+| Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns | +0.223 ns | +0.070 ns | run 17, `make paths-fill-estimate` (an estimate) |
 | Equivalence of the routed netlist with the RTL | proved | proved (52 s); sign-off equiv and rtl pass | proved (57 s); sign-off equiv and rtl pass | run 16, `make equivalence`, `equivalence-revb` |
 | Scan chains, flushed | 8 | 7 x 1,909 and 262 flip-flops | the same | run 16, `make scan-flush`, `scan-flush-revb` |
 | No unknown control output after reset | | passes | passes | run 16, `make four-state`, `four-state-revb` |
@@ -49,31 +57,41 @@ figure below names the run that made it; the runs are described in
 
 ## Release 1.0
 
-Release 1.0 is the layout of commit b3d0004, whose clean `make signoff`
-(run 16) signed off both revisions: `pucch_detector` (revision A) and
-`pucch_detector_revb` (revision B) each gave SIGNOFF PASS, and every own
-check of both passed. Later commits change only documents and run records,
-and the equivalence check's spoiled input. The hand-off views come from
-`make views` on the same layouts, built in the first run of commit d429398,
-whose checks they passed, and `doc/pin_order.csv` is their pin order.
+Release 1.0 is the layout of commit f8a2e68, whose clean `make signoff`
+with the release bars (run 17) signed off both revisions:
+`pucch_detector` (revision A) and `pucch_detector_revb` (revision B) each
+gave SIGNOFF PASS at the release bars (29 and 30 checks), and every own
+check of both passed (17 of 17). Its routed databases are those of commit
+b3d0004 (run 16, with the same DEF checksums); the GDS adds the density
+fill. The hand-off views come from `make views` on the same layouts, whose
+checks they passed, and `doc/pin_order.csv` is their pin order.
 
 Closed: both revisions' sign-off runs and own checks, the designed clock
 tree with its bars, the flow's parasitics (the stages now read setup within
 0.07 ns of sign-off, against 0.43 ns optimistic before), revision B's ECO
-within 4 % of A's instances, the hand-off views and the integration guide.
-Both revisions also passed the release bars (`signoff run --release`,
-SIGNOFF PASS for A with 29 checks and for B with 30, run 16). Open: the
-kit's extra DRC rules, as listed below.
+within 4 % of A's instances, the density fill, the hand-off views and the
+integration guide. Open: TopMetal2's density, which the chip's straps and
+fill must bring, and the items listed below.
 
 ## Open items and known weaknesses
 
-- The kit's extra DRC rules and density lie outside sign-off at this size
-  (`extra_rules = false`, as at a release over 10,000 cells). They were run
-  apart with the kit's deck (`make drc-full-A`), but no run has finished:
-  the first on A's GDS stopped at rule AFil.c under a memory bound set to
-  protect the sign-off run beside it, and a second was still in the main
-  rules when this was written. The markers of the extra rules and of
-  density are unknown for both revisions.
+- The kit's density deck finds TopMetal2 at 0 % against a global minimum of
+  25 % (TM2.c) on both revisions. TopMetal2 is left free for the chip's
+  supply straps, so the chip's straps and fill must bring it.
+- Sign-off extracts the routed database, which holds no fill, so the fill's
+  effect on timing is estimated, not measured. The fill keeps 2 um from the
+  nets of every setup path at slow with under 1 ns of slack. With every other
+  net's capacitance 10 % higher, the worst setup slack at slow is +0.223 ns
+  for A and +0.070 ns for B; at 20 % it is +0.116 ns and -0.052 ns (run 17).
+  With no net kept clear, 10 % took A to -0.136 ns.
+- The kit's extra-rule deck did not finish on the whole die of either
+  revision: both runs had gone on for over two hours on one core without a
+  rule's result. It ran instead in 450 um tiles with 30 um of margin, side
+  by side (`make drc-tiles-A`, `drc-tiles-B`), counting only markers centred
+  in a tile's core and leaving out those inside the cut copies of cells. A
+  rule that reaches over 30 um across a cut would be missed there. A gave
+  no marker in 24 tiles; B's tiles were still running when this was
+  written.
 - Sign-off's register comparison with the RTL rests on 20,000 random cycles
   for 324 of its 43,669 compare points (multiplier products of the
   combiner); the rest is proved. The separate proof of each revision's
@@ -149,8 +167,19 @@ Liberty models at slow, typical and fast, netlist, SPEF per corner and SDC
 per mode, and checks them; `doc/integration.rst` is the guide for the chip
 team, and `doc/pin_order.csv` the generated pin order. `make paths` names
 the worst path of each class on sign-off's parasitics, and
-`make drc-full-A` and `drc-full-B` run the kit's whole DRC deck, extra rules
-included, which sign-off leaves out at this size.
+`make paths-fill-estimate` the same with every net's capacitance scaled,
+but those of the nets that the fill keeps clear of. `make drc-full-A` and
+`drc-full-B` run the kit's density deck and its extra rules, which sign-off
+leaves out at this size, on each revision's GDS; the extra rules take hours
+on the whole die. `make drc-tiles-A` and `drc-tiles-B` run the extra rules
+in 450 um tiles side by side (about 50 minutes on nine cores).
+
+The GDS merge adds density fill (`flow/fill.py`) in the top cell: metal
+tiles 0.5 um from drawn metal on Metal1 to Metal5, 3 um from the straps on
+TopMetal1, and Activ tiles outside the cell and SRAM outlines. Before the
+merge, `flow/fill_nets.tcl` lists the nets of every setup path at slow with
+under 1 ns of slack, and the fill keeps 2 um from their wires and leaves the
+layers above and below them free.
 
 ## Repository
 
@@ -162,9 +191,9 @@ included, which sign-off leaves out at this size.
 | `model/` | bit-exact reference model and bench case generator |
 | `tests/cases/` | generated bench cases |
 | `constraints/` | SDC by mode, revision B's in `constraints/revb/` |
-| `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views and GDS scripts |
-| `make/` | make fragments for revision B, the views, the path report and the whole DRC deck |
-| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; CI and sign-off steps |
+| `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views, fill and GDS scripts |
+| `make/` | make fragments for revision B, the views, the path reports and the kit's extra and density decks |
+| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; CI and sign-off steps; the parasitics scaler |
 | `tools/` | tool command lines, the synthesis script, the estimate hook and tool notes |
 | `signoff/` | sign-off configurations of both revisions, locked limits, open items |
 | `runs/` | run table, run records and the sign-off record |
