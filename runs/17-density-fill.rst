@@ -227,9 +227,16 @@ origin; all lay in cut copies of flip-flops, SRAM blocks and buffers.
    drc: sg13g2_maximal deck finished on 24 tiles, 34291 markers in the tiles' margins left out
    drc: PASS, no marker
 
-That is revision A, in 48 minutes on nine cores. B's tiles were still
-running when this record was written. A rule that reaches more than 30 um
-across a cut would be missed there. The whole-die runs were left running.
+That is revision A, in 48 minutes on nine cores. Revision B, in 73 minutes
+on six cores beside A's tiles:
+
+.. code-block:: text
+
+   drc: sg13g2_maximal deck finished on 24 tiles, 35193 markers in the tiles' margins left out
+   drc: PASS, no marker
+
+A rule that reaches more than 30 um across a cut would be missed there. The
+whole-die runs were left running, with no rule's result after three hours.
 
 Not run
 -------

@@ -43,7 +43,7 @@ Later commits change only documents, the tool notes and the
 | Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | run 17, sign-off routing, antenna, drc, lvs |
 | The kit's density rules, filled GDS | 0 markers | TM2.c only: TopMetal2 0 %, left to the chip | TM2.c only | run 17, `make drc-full-A`, `drc-full-B` |
 | Global density, Activ and Metal1 to TopMetal1 | 35 % (TopMetal1 25 %) | 36.4, 36.9, 36.5, 35.9, 40.7, 45.3, 43.7 % | 36.5, 36.4, 36.0, 35.9, 41.0, 46.2, 43.7 % | run 17, the kit's density deck |
-| The kit's extra DRC rules | 0 markers | 0, in 24 tiles with 30 um of margin | running when this was written | run 17, `make drc-tiles-A`, `drc-tiles-B` |
+| The kit's extra DRC rules | 0 markers | 0, in 24 tiles with 30 um of margin | 0, in 24 tiles with 30 um of margin | run 17, `make drc-tiles-A`, `drc-tiles-B` |
 | Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns | +0.223 ns | +0.070 ns | run 17, `make paths-fill-estimate` (an estimate) |
 | Equivalence of the routed netlist with the RTL | proved | proved (52 s); sign-off equiv and rtl pass | proved (57 s); sign-off equiv and rtl pass | run 16, `make equivalence`, `equivalence-revb` |
 | Scan chains, flushed | 8 | 7 x 1,909 and 262 flip-flops | the same | run 16, `make scan-flush`, `scan-flush-revb` |
@@ -89,9 +89,8 @@ fill must bring, and the items listed below.
   rule's result. It ran instead in 450 um tiles with 30 um of margin, side
   by side (`make drc-tiles-A`, `drc-tiles-B`), counting only markers centred
   in a tile's core and leaving out those inside the cut copies of cells. A
-  rule that reaches over 30 um across a cut would be missed there. A gave
-  no marker in 24 tiles; B's tiles were still running when this was
-  written.
+  rule that reaches over 30 um across a cut would be missed there. Both
+  revisions gave no marker in 24 tiles.
 - Sign-off's register comparison with the RTL rests on 20,000 random cycles
   for 324 of its 43,669 compare points (multiplier products of the
   combiner); the rest is proved. The separate proof of each revision's
