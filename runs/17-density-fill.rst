@@ -236,7 +236,7 @@ on six cores beside A's tiles:
    drc: PASS, no marker
 
 A rule that reaches more than 30 um across a cut would be missed there. The
-whole-die runs were left running, with no rule's result after three hours.
+whole-die runs were stopped after three hours, with no rule's result.
 
 Not run
 -------
