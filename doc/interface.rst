@@ -412,6 +412,9 @@ erasure words.
    * - 2
      - 3:1
      - ``n_prb``, PUCCH PRBs in a slot, 1 to 6 (0 and 7 as 6)
+   * - 2
+     - 7:4
+     - ``antenna_off``, bit a excludes antenna a (revisions A1 and B1; unused in A and B)
    * - 3
      - 1:0, 3:2, 5:4
      - ``wlen`` for delta-shift 1, 2, 3 (0 as 1)
@@ -444,6 +447,23 @@ erasure words.
      - group u of slot ns, ns = 0 to 19
 
 Bits not listed are unused. The image flip-flops have no reset.
+
+In revisions A1 and B1, a set bit of ``antenna_off`` makes the lanes read
+every RE of that antenna as zero, from the subframe boundary at which the
+core copies the image. Both slots of a subframe therefore use one setting.
+The antenna then adds nothing to any channel estimate, data value, energy,
+soft bit or noise estimate. With all four bits clear the block behaves
+exactly as in revisions A and B, and with all four set every format 1 user
+is DTX and every format 2 resource is not detected. A core reset clears
+the field with the rest of the active configuration, and the copy takes
+place at once when the datapath is idle.
+
+Write ``thr_f1``, ``thr_f2`` and ``noise_floor`` for the number of active
+antennas in the same apply as ``antenna_off``. The thresholds do not follow
+the antenna count: a ``thr_f1`` set for 1 % false alarm with four antennas
+gives about 8 % with one, and with no format 1 PRB in a slot the format 2
+noise ``noise_floor x 256`` keeps its four-antenna value. The specification
+gives the derivation in section Receive-chain exclusion.
 
 Resets
 ------

@@ -928,3 +928,154 @@ pin. The ECO touches more, because a slew buffer on a long net costs setup
 time on the paths through it, which the ECO then wins back by resizing and
 buffering along those paths. The SRAM inputs were repaired to the hold
 uncertainty plus 60 ps, which keeps them out of B's ECO (review finding R8).
+
+Receive-chain exclusion
+-----------------------
+
+Revisions A1 and B1 can exclude any of the four receive chains, for
+example an antenna whose front end has failed or carries strong
+interference. Revisions A and B do not have this function. Ring byte 2,
+bits 7:4, is ``antenna_off``, bit a for antenna a. The core copies the field
+with the rest of the image at a subframe boundary, and a core reset clears
+it.
+
+While bit a is set, the lane reads every RE of antenna a as zero. A zero RE
+derotates to exactly zero, because the rounding term ``2^(7 + in_shift)``
+shifted right by ``8 + in_shift`` is zero. The antenna then adds nothing to
+h, y, E, E2, the soft bits, ``N_a``, ``Nprb`` or N2. With all four bits
+clear the block behaves exactly as in release 1.0. With all four bits set,
+every format 1 user is DTX and every format 2 resource is not detected,
+because both tests are strict (``256 E > thr_f1 x N`` with E = N = 0).
+
+The thresholds do not follow the number of active antennas. With no
+signal, E over the noise estimate behaves as a chi-square variable of 2n
+degrees of freedom divided by 2n, for n active antennas. A ``thr_f1`` set
+for 1 % false alarm with four antennas (2.51 times the mean) therefore
+gives ``exp(-2.51)``, about 8 %, with one. With no format
+1 PRB in the slot, ``N2 = noise_floor x 256`` keeps its four-antenna value.
+The control processor must therefore write ``thr_f1``, ``thr_f2`` and
+``noise_floor`` for the active antenna count in the same apply as
+``antenna_off`` (review finding C5). One apply copies them together.
+
+The zeroing acts on the lane's 32-bit grid word, after the banks' read
+capture registers and the antenna select, where one lane handles one
+antenna at a time. It never acts between a macro and its capture register.
+The word is the data input of the derotator's ``sample_re`` and
+``sample_im`` registers, and the antenna is the lane's delayed select
+``select_delay[1]``. The four ``cfg_antenna_off`` flip-flops run on the
+ungated ``clk_core`` and load in the copy cycle, so they take an apply at
+once even while every unit's clock gate is off (review finding C2).
+
+.. list-table:: Patch of the exclusion, in gates
+   :header-rows: 1
+
+   * - Function
+     - Count
+     - Use
+   * - Flip-flop
+     - 4
+     - ``cfg_antenna_off``
+   * - 2:1 mux
+     - 4
+     - Hold each flip-flop's value outside the copy cycle
+   * - 2:1 mux
+     - 3
+     - Select the lane antenna's bit
+   * - Inverter
+     - 1
+     - Form the keep signal
+   * - Buffer
+     - 4
+     - Drive the 32 AND inputs, 8 each (review finding C4)
+   * - Two-input AND
+     - 32
+     - Zero the word
+   * - Total
+     - 48
+     -
+
+The change is held as patches to a copy of the RTL, the model and the
+testbench. ``make eco-source`` applies them, and the RTL of revisions A and B
+stays at release 1.0.
+
+Spare cells
+-----------
+
+Revision A's base layers carry spare cells, so that a change such as the
+receive-chain exclusion can be made in metal only. Revision B keeps them,
+because its ECO keeps A's logic. The pool is sized from the patch above,
+about 50 cells and 4 flip-flops, which must fit anywhere in the logic
+within 150 um of its drivers and loads.
+
+A patch gate is mapped by function, not by cell name (review finding C1).
+An AND can be an AND2, a NAND2 with an inverter, or a 2:1 mux with one data
+input tied low. An inverter can be a NAND2 or NOR2 with joined inputs, and a
+buffer an AND2 with joined inputs. Within 150 um of any point of the logic
+there must be:
+
+* 4 flip-flops and 4 buffers,
+* 7 2:1 muxes and 1 inverter,
+* an AND capacity of 32, counted as the AND2s, plus the muxes beyond 7,
+  plus the NAND2s that still find an inverter.
+
+Each group holds the cells below, 18 cells and 234.1 um2. Four groups meet
+every count above exactly (24 AND2, 1 spare mux and 7 NAND2 with inverters
+give 32 ANDs).
+
+.. list-table:: Spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Area (um2)
+   * - ``sg13g2_and2_1``
+     - 6
+     - 54.4
+   * - ``sg13g2_nand2_1``
+     - 2
+     - 14.5
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 7.3
+   * - ``sg13g2_inv_1``
+     - 2
+     - 10.9
+   * - ``sg13g2_buf_2``
+     - 1
+     - 9.1
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 36.3
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - 18.1
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 14.5
+   * - ``sg13g2_sdfrbp_1``
+     - 1
+     - 68.9
+
+A point on the edge of a logic region, beside a macro or the die edge, sees
+half of the 150 um disc, 35,300 um2. The groups stand on a square pitch of
+90 um, half a pitch in from the region's edges, which leaves at least four
+groups within reach of every point along an edge and about nine inside a
+region. At a convex corner only three remain, so a group is added wherever
+the count still falls short. The logic covers about 3.6 mm2 of the core, so
+the pitch gives about 450 groups and 105,000 um2, 2.3 % of the core.
+
+The room comes from the tie cells. Release 1.0 gave each tied pin a tie
+cell of its own, 13,400 cells and 97,300 um2. One tie cell now serves up to
+8 pins of one value within a short distance, the fanout limit of the
+kit's Liberty views, which frees most of that area and keeps revision B at
+or below 56 %.
+
+Gate inputs are tied low, outputs are left open and the gates are
+``dont_touch``. The spare flip-flops are scan flip-flops with D tied low and
+the reset tied inactive, stitched into the ``clk_core`` scan chains, so a
+flip-flop that a change uses is still in a chain (review finding C6). Their
+clock pins are on ungated leaves of ``clk_core``. A flip-flop that a change
+uses holds its value with a mux on D (review finding C2). The groups are
+placed after global placement by ``flow/spares.tcl``, which finds the logic
+regions from the placed cells, and ``make check-spares`` checks the reach at
+every logic cell of a layout.
