@@ -139,10 +139,10 @@ define fill_nets
 	@grep -E '^fill nets:' $(4)
 endef
 
-# Merge the kit's cell and SRAM layouts into the GDS of a DEF, with density fill (DEF, GDS, log, fill nets)
+# Merge the kit's cell and SRAM layouts into the GDS of a DEF, with density fill (DEF, GDS, log, fill nets, options)
 define merge_gds
 	@rm -f $(2)
-	$(GDS_MERGE) flow/gds.py --def $(1) --top pucch_detector --out $(2) --fill-nets $(4) \
+	$(GDS_MERGE) flow/gds.py --def $(1) --top pucch_detector --out $(2) --fill-nets $(4) $(5) \
 		--masters RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist \
 		> $(3) 2>&1 || { tail -20 $(3); exit 1; }
 	@test -s $(2) || { echo "gds: $(2) not written"; exit 1; }
@@ -326,3 +326,7 @@ include make/revb.mk
 
 # The kit's whole DRC deck on the final GDS, outside sign-off
 include make/drc.mk
+
+# Release 1.1: revisions A1 and B1 by a metal-only ECO
+include make/eco.mk
+include make/eco_bench.mk

@@ -113,10 +113,11 @@ def fill(layout, top, name, layer, region, obstacles, passes):
     return area
 
 
-def add_fill(layout, top, net_shapes=None):
-    """Fill the top cell, with the shapes of net_shapes (by metal name) kept clear."""
+def add_fill(layout, top, net_shapes=None, kept=None):
+    """Fill the top cell, with the shapes of net_shapes (by metal name) kept clear and the fill of kept taken as it is."""
     start = time.time()
     net_shapes = net_shapes or {}
+    kept = kept or {}
     stack = [name for name, _, _, _ in METALS]
     die = top.bbox()
     die_area = square_microns(layout, die.area())
@@ -159,7 +160,12 @@ def add_fill(layout, top, net_shapes=None):
         for neighbour in stack[max(0, position - 1):position + 2]:
             if neighbour in net_shapes:
                 obstacles.append((net_shapes[neighbour], NET_SPACE if neighbour == name else NET_OVERLAP))
-        fill_area = fill(layout, top, name, layer, inside, obstacles, passes)
+        if name in kept:
+            top.shapes(layout.layer(layer, FILL)).insert(kept[name])
+            fill_area = square_microns(layout, kept[name].area())
+            print(f"fill: {name} fill taken over, {kept[name].count()} tiles", flush=True)
+        else:
+            fill_area = fill(layout, top, name, layer, inside, obstacles, passes)
         figures[name] = (before / die_area, (before + fill_area) / die_area)
         print(f"fill: {name} density {figures[name][0]:.1%} before, {figures[name][1]:.1%} after, "
               f"{time.time() - start:.0f} s", flush=True)
@@ -173,7 +179,12 @@ def add_fill(layout, top, net_shapes=None):
             obstacles.append((db.Region(top.shapes(index)), keep_out))
     activ = layer_region(layout, top, ACTIV, [DRAWN], set(sram_masters))
     before = square_microns(layout, (activ - srams).area()) + sram_area(layout, top, ACTIV, sram_masters)
-    fill_area = fill(layout, top, "Activ", ACTIV, inside, obstacles, ACTIV_PASSES)
+    if "Activ" in kept:
+        top.shapes(layout.layer(ACTIV, FILL)).insert(kept["Activ"])
+        fill_area = square_microns(layout, kept["Activ"].area())
+        print(f"fill: Activ fill taken over, {kept['Activ'].count()} tiles", flush=True)
+    else:
+        fill_area = fill(layout, top, "Activ", ACTIV, inside, obstacles, ACTIV_PASSES)
     figures["Activ"] = (before / die_area, (before + fill_area) / die_area)
     print(f"fill: Activ density {figures['Activ'][0]:.1%} before, {figures['Activ'][1]:.1%} after, "
           f"{time.time() - start:.0f} s", flush=True)

@@ -6,6 +6,8 @@ import sys
 
 import klayout.db as db
 
+from fill import ACTIV as ACTIV_LAYER
+from fill import FILL as FILL_DATATYPE
 from fill import add_fill
 
 METAL_LAYERS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126}
@@ -16,6 +18,8 @@ parser.add_argument("--top", required=True)
 parser.add_argument("--masters", nargs="+", required=True)
 parser.add_argument("--out", required=True)
 parser.add_argument("--fill-nets", required=True, help="nets to keep clear of fill, one a line")
+parser.add_argument("--keep-fill-from", help="GDS of the start of a metal-only ECO, whose fill is taken over")
+parser.add_argument("--keep-fill-layers", nargs="*", default=[], help="layers whose fill is taken over, such as Activ")
 args = parser.parse_args()
 
 kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2")
@@ -90,8 +94,28 @@ if missing:
     sys.exit(f"gds: {len(missing)} listed nets have no wire in {args.def_file}, such as {sorted(missing)[0]}")
 print(f"gds: {len(found)} nets kept clear of fill", flush=True)
 
+# Take over the start's fill on the layers that a metal-only ECO keeps
+kept = {}
+if args.keep_fill_from:
+    start = db.Layout()
+    start.read(args.keep_fill_from)
+    start_top = start.cell(args.top)
+    if start_top is None:
+        sys.exit(f"gds: no cell {args.top} in {args.keep_fill_from}")
+    if start.dbu != layout.dbu:
+        sys.exit("gds: the start's GDS has another database unit")
+    for name in args.keep_fill_layers:
+        layer = ACTIV_LAYER if name == "Activ" else METAL_LAYERS.get(name)
+        if layer is None:
+            sys.exit(f"gds: no fill layer {name}")
+        index = start.find_layer(layer, FILL_DATATYPE)
+        if index is None or start_top.shapes(index).is_empty():
+            sys.exit(f"gds: the start's GDS has no {name} fill")
+        kept[name] = db.Region(start_top.shapes(index))
+        print(f"gds: {kept[name].count()} {name} fill shapes taken from {args.keep_fill_from}", flush=True)
+
 # Add the density fill to the top cell
-add_fill(layout, top, net_shapes)
+add_fill(layout, top, net_shapes, kept)
 
 # Write the top cell and what it holds
 result = db.Layout()
