@@ -330,3 +330,6 @@ include make/drc.mk
 # Release 1.1: revisions A1 and B1 by a metal-only ECO
 include make/eco.mk
 include make/eco_bench.mk
+
+# Checks of revisions A1 and B1
+include make/eco_checks.mk

@@ -35,6 +35,8 @@ step model python3 -B model/test_model.py
 step cases cases_current
 step function signoff run signoff/pucch_detector.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
 step revb-config signoff validate signoff/pucch_detector_revb.toml
+step a1-config signoff validate signoff/pucch_detector_a1.toml
+step b1-config signoff validate signoff/pucch_detector_b1.toml
 step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off runs and the project's own checks of both revisions
+# Sign-off runs and the project's own checks of every revision
 
 cd "$(dirname "$0")/.."
 passed=0
@@ -84,6 +84,7 @@ check forecast make forecast
 # The hand-off views and the path reports run apart, with make views and make paths: beside B's sign-off run they
 # took the machine's memory close to its end.
 collect
+start eco-layouts make a1 b1
 check command-revb signoff_pass signoff/pucch_detector_revb.toml "${signoff_options[@]}"
 check check-revb make check-revb
 check check-revb-floorplan make check-revb-floorplan
@@ -91,6 +92,18 @@ check check-revb-place make check-revb-place
 check scan-flush-revb make scan-flush-revb
 check four-state-revb make four-state-revb
 check equivalence-revb make equivalence-revb
+check check-spares make check-spares
+
+# Revisions A1 and B1, by the metal-only ECO on A's and B's final layouts
+collect
+for revision in a1 b1; do
+    check command-$revision signoff_pass signoff/pucch_detector_$revision.toml "${signoff_options[@]}"
+    check compare-gds-$revision make compare-gds-$revision
+    check check-eco-cells-$revision make check-eco-cells-$revision
+    check equivalence-$revision make equivalence-$revision
+    check scan-flush-$revision make scan-flush-$revision
+    check four-state-$revision make four-state-$revision
+done
 
 if [ "$failed" -gt 0 ]; then
     echo "signoff: failed: ${failures[*]}"
