@@ -37,6 +37,7 @@ step function signoff run signoff/pucch_detector.toml --only lock,design,bench,m
 step revb-config signoff validate signoff/pucch_detector_revb.toml
 step a1-config signoff validate signoff/pucch_detector_a1.toml
 step b1-config signoff validate signoff/pucch_detector_b1.toml
+step eco-bench make eco-bench eco-bench-unpatched
 step place make place
 step check-place make check-place
 step check-floorplan make check-floorplan
