@@ -260,8 +260,10 @@ four-state-broken:
 	@echo "four-state-broken: PASS, the reset check fails without the reset of res_valid"
 
 # Equivalence with the RTL, scan held off
+# Unused spare cells are taken out of the copy that the proof reads: with them, the proof of A's routed netlist had
+# no answer after 11 minutes, against 51 s without them.
 equivalence:
-	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/$(basename $(notdir $(CHECK_NETLIST))),)
+	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/$(basename $(notdir $(CHECK_NETLIST))),--drop-spares)
 
 # The equivalence check must fail with ring_busy stuck at 1
 # A tied-off reset of res_valid, the first spoiled input, got no answer within 15 minutes, since the difference
@@ -274,7 +276,7 @@ equivalence-broken:
 
 .PHONY: equivalence-run-broken
 equivalence-run-broken:
-	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/broken,--stick-output ring_busy=1)
+	$(call equivalence,$(CHECK_NETLIST),$(EQUIVALENCE_DIR)/broken,--stick-output ring_busy=1 --drop-spares)
 
 # Constraints, macros and supplies of the placed design, one mode at a time
 check-place: $(PLACED)

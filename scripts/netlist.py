@@ -217,6 +217,35 @@ def stick_output(netlist, port, value):
     return [(instance.start, instance.end, netlist.replace_pin(instance, "A", f"1'b{value}"))]
 
 
+def drop_spares(netlist):
+    """Take out the spare cells that nothing uses.
+
+    A spare gate is unused when its output is open. An unused spare flip-flop has its data input on a tie cell,
+    and its output reaches only the next scan input, so it is replaced by a constant 0 on that net, which is exact
+    while scan_en holds the scan inputs off.
+    """
+    edits = []
+    gates = 0
+    flops = 0
+    for instance in netlist.instances.values():
+        if not instance.name.lstrip("\\").startswith("spare_"):
+            continue
+        outputs = {pin: net_name(connection) for pin, connection in instance.pins.items() if pin in OUTPUT_PINS}
+        if "SCD" in instance.pins:
+            data = netlist.driver.get(net_name(instance.pins.get("D", "")))
+            tied = data is not None and data[0] != "assign" and netlist.instances[data[0]].cell.startswith("sg13g2_tie")
+            if not tied:
+                continue
+            text = "".join(f"assign {net} = 1'b0;\n" for net in outputs.values() if net)
+            edits.append((instance.start, instance.end, text))
+            flops += 1
+        elif not any(outputs.values()):
+            edits.append((instance.start, instance.end, ""))
+            gates += 1
+    print(f"netlist: {gates} unused spare gates and {flops} unused spare flip-flops taken out", flush=True)
+    return edits
+
+
 def main():
     parser = argparse.ArgumentParser(description="Read and edit a flat gate netlist")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -231,6 +260,7 @@ def main():
                          help="open the scan input in the middle of a chain")
     command.add_argument("--tie-reset", action="append", default=[], metavar="PORT",
                          help="tie off the reset of the flip-flop that drives an output")
+    command.add_argument("--drop-spares", action="store_true", help="take out the spare cells that nothing uses")
     command.add_argument("--stick-output", action="append", default=[], metavar="PORT=VALUE",
                          help="drive an output from a constant through its buffer")
     arguments = parser.parse_args()
@@ -252,6 +282,8 @@ def main():
     for setting in arguments.stick_output:
         port, value = setting.split("=")
         edits += stick_output(netlist, port, value)
+    if arguments.drop_spares:
+        edits += drop_spares(netlist)
     write_edits(netlist, edits, arguments.output)
     print(f"netlist: {arguments.output} written", flush=True)
     return 0
