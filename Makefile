@@ -317,6 +317,9 @@ measure-broken: $(FINAL)
 signoff: layout
 	bash scripts/signoff.sh
 
+# Spare cells and their reach
+include make/spares.mk
+
 # Hand-off views and pin order
 include make/views.mk
 

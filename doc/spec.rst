@@ -1008,19 +1008,19 @@ about 50 cells and 4 flip-flops, which must fit anywhere in the logic
 within 150 um of its drivers and loads.
 
 A patch gate is mapped by function, not by cell name (review finding C1).
-An AND can be an AND2, a NAND2 with an inverter, or a 2:1 mux with one data
-input tied low. An inverter can be a NAND2 or NOR2 with joined inputs, and a
-buffer an AND2 with joined inputs. Within 150 um of any point of the logic
-there must be:
+An AND can be an AND2, a 2:1 mux with one data input tied low, or a NAND
+followed by an inverter. A NAND can be a NAND2, an A21OI with B1 tied low
+or an O21AI with A2 tied low, and an inverter can be an inverter or a NOR2
+with joined inputs. Within 150 um of any point of the logic there must be:
 
 * 4 flip-flops and 4 buffers,
 * 7 2:1 muxes and 1 inverter,
 * an AND capacity of 32, counted as the AND2s, plus the muxes beyond 7,
-  plus the NAND2s that still find an inverter.
+  plus as many NANDs as find an inverter beyond the first.
 
-Each group holds the cells below, 18 cells and 234.1 um2. Four groups meet
-every count above exactly (24 AND2, 1 spare mux and 7 NAND2 with inverters
-give 32 ANDs).
+Each group holds the cells below, 17 cells and 219.5 um2. Four groups meet
+every count above: 20 AND2, 1 mux beyond 7, and 11 NANDs (of 16) with the
+7 inverters and 4 NOR2s left give an AND capacity of exactly 32.
 
 .. list-table:: Spare group
    :header-rows: 1
@@ -1029,8 +1029,8 @@ give 32 ANDs).
      - Count
      - Area (um2)
    * - ``sg13g2_and2_1``
-     - 6
-     - 54.4
+     - 5
+     - 45.4
    * - ``sg13g2_nand2_1``
      - 2
      - 14.5
@@ -1052,23 +1052,29 @@ give 32 ANDs).
    * - ``sg13g2_xor2_1``
      - 1
      - 14.5
-   * - ``sg13g2_sdfrbp_1``
+   * - ``sg13g2_sdfrbpq_1``
      - 1
-     - 68.9
+     - 63.5
 
-A point on the edge of a logic region, beside a macro or the die edge, sees
-half of the 150 um disc, 35,300 um2. The groups stand on a square pitch of
-90 um, half a pitch in from the region's edges, which leaves at least four
-groups within reach of every point along an edge and about nine inside a
-region. At a convex corner only three remain, so a group is added wherever
-the count still falls short. The logic covers about 3.6 mm2 of the core, so
-the pitch gives about 450 groups and 105,000 um2, 2.3 % of the core.
+A square lattice does not serve. A point on the edge of a logic region,
+beside a macro or the die edge, sees only half of the 150 um disc, and a
+lattice whose points stand half a pitch in from the edge leaves two to four
+groups in reach there, so a pitch fine enough for the edges doubles the
+groups inside a region. The groups are therefore placed by a greedy cover:
+every point of the free rows, sampled every 10 um, must have four group
+sites within 140 um, and each step takes the candidate site (on a 20 um
+grid) that serves most points still short, the points with fewest
+candidates weighted first. The planning reach stays 10 um inside the
+rule's, for the legalizer's moves. Sites avoid the reduced-density strips
+along the macros' pin edges. The cover gives about 360 groups and
+80,000 um2, 1.7 % of the core. The spares are fixed after placement, so
+that later legalization cannot move a group out of reach.
 
 The room comes from the tie cells. Release 1.0 gave each tied pin a tie
 cell of its own, 13,400 cells and 97,300 um2. One tie cell now serves up to
-8 pins of one value within a short distance, the fanout limit of the
-kit's Liberty views, which frees most of that area and keeps revision B at
-or below 56 %.
+8 pins of one value within 20 um, the fanout limit of the kit's Liberty
+views, which also ties the spares' inputs. The SRAMs' tied pins keep a tie
+cell each. This keeps revision B at or below 56 %.
 
 Gate inputs are tied low, outputs are left open and the gates are
 ``dont_touch``. The spare flip-flops are scan flip-flops with D tied low and
@@ -1076,6 +1082,6 @@ the reset tied inactive, stitched into the ``clk_core`` scan chains, so a
 flip-flop that a change uses is still in a chain (review finding C6). Their
 clock pins are on ungated leaves of ``clk_core``. A flip-flop that a change
 uses holds its value with a mux on D (review finding C2). The groups are
-placed after global placement by ``flow/spares.tcl``, which finds the logic
-regions from the placed cells, and ``make check-spares`` checks the reach at
+placed after global placement by ``flow/spares.tcl``, which reads the free
+rows from the floorplan, and ``make check-spares`` checks the reach at
 every logic cell of a layout.

@@ -63,6 +63,22 @@ set scan_enable_port scan_en
 
 # Global placement
 set place_density 0.60
+# Share a tie cell among at most 8 tied pins of one value, the kit's fanout limit, within a short reach of each other
+set tie_share_pins 8
+set tie_share_reach_um 20.0
+
+# Spare cells
+# Each group holds these kinds of cell, by master and count
+set spare_group {and2 sg13g2_and2_1 5 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 1 inv sg13g2_inv_1 2 buf sg13g2_buf_2 1 mux2 sg13g2_mux2_1 2 a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 xor2 sg13g2_xor2_1 1 sdff sg13g2_sdfrbpq_1 1}
+# Spares that the receive-chain exclusion patch needs within reach of every point of the logic
+set spare_reach_um 150.0
+set spare_patch_need {sdff 4 mux2 7 buf 4 inv 1 and 32}
+# Four groups meet every count of the patch, so every point of the free rows gets four groups within the planning reach
+# The planning reach stays 10 um inside the rule's, for the legalizer's moves of the groups.
+set spare_cover_groups 4
+set spare_plan_reach_um 140.0
+set spare_sample_um 10.0
+set spare_candidate_um 20.0
 
 # Clock tree
 set cts_cluster_size 8
