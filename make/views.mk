@@ -17,19 +17,30 @@ VIEWS_B_FINAL ?= build/revb/final
 VIEWS_B_CONSTRAINTS ?= constraints/revb
 VIEWS_B_SIGNOFF ?= signoff/pucch_detector_revb.toml
 VIEWS_B_SIGNOFF_FOLDER ?= revb
+VIEWS_A1_FINAL ?= build/a1/final
+VIEWS_A1_CONSTRAINTS ?= constraints
+VIEWS_A1_SIGNOFF ?= signoff/pucch_detector_a1.toml
+VIEWS_A1_SIGNOFF_FOLDER ?= a1
+VIEWS_B1_FINAL ?= build/b1/final
+VIEWS_B1_CONSTRAINTS ?= constraints/revb
+VIEWS_B1_SIGNOFF ?= signoff/pucch_detector_b1.toml
+VIEWS_B1_SIGNOFF_FOLDER ?= b1
 
-.PHONY: views views-A views-B views-broken pin-order pin-order-check pin-order-broken
+.PHONY: views views-A views-B views-A1 views-B1 views-broken pin-order pin-order-check pin-order-broken
 
-# Take B's views only once its final layout stands
+# Take the views of B, A1 and B1 only once their final layouts stand
 views: views-A
-ifneq ($(wildcard $(VIEWS_B_FINAL)/final.def),)
-views: views-B
+define later_views
+ifneq ($$(wildcard $$(VIEWS_$(1)_FINAL)/final.def),)
+views: views-$(1)
 else
-views: views-B-absent
-.PHONY: views-B-absent
-views-B-absent:
-	@echo "views: revision B left out, $(VIEWS_B_FINAL)/final.def does not exist"
+views: views-$(1)-absent
+.PHONY: views-$(1)-absent
+views-$(1)-absent:
+	@echo "views: revision $(1) left out, $$(VIEWS_$(1)_FINAL)/final.def does not exist"
 endif
+endef
+$(foreach revision,B A1 B1,$(eval $(call later_views,$(revision))))
 
 # Views of one revision (A or B)
 define revision_views
@@ -96,7 +107,21 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(1)/$(VI
 	@grep -E '^views: (mode|wrote)|^\[(WARNING|ERROR)' $(VIEWS)/work/$(1)/logs/liberty_$$*.log
 endef
 
-$(foreach revision,A B,$(eval $(call revision_views,$(revision))))
+$(foreach revision,A B A1 B1,$(eval $(call revision_views,$(revision))))
+
+# The pin edits of the metal-only ECO go with the views of A1 and B1
+define eco_views
+views-$(1): $(VIEWS)/$(1)/$(VIEW_DESIGN)_eco.tcl $(VIEWS)/$(1)/$(VIEW_DESIGN)_eco.json
+
+$(VIEWS)/$(1)/$(VIEW_DESIGN)_eco.tcl: $(VIEWS_$(1)_FINAL)/final.def
+	@mkdir -p $$(@D)
+	cp $(VIEWS_$(1)_FINAL)/../patch/edits.tcl $$@
+
+$(VIEWS)/$(1)/$(VIEW_DESIGN)_eco.json: $(VIEWS_$(1)_FINAL)/final.def
+	@mkdir -p $$(@D)
+	cp $(VIEWS_$(1)_FINAL)/../patch/patch.json $$@
+endef
+$(foreach revision,A1 B1,$(eval $(call eco_views,$(revision))))
 
 # The views check must fail on a spoiled abstract, fast model and netlist
 views-broken: $(VIEWS_A_FILES)

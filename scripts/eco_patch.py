@@ -31,6 +31,11 @@ SPARE_PINS = {
     "sdff": {"inputs": ["D", "RESET_B"], "output": "Q"},
 }
 
+# Inputs of a spare that makes a NAND of two signals (the third input stays tied low), and those of one that
+# inverts a signal with its inputs joined
+NAND_PINS = {"nand2": ("A", "B"), "a21oi": ("A1", "A2"), "o21ai": ("A1", "B1")}
+INVERTER_PINS = {"inv": ["A"], "nand2": ["A", "B"], "nor2": ["A", "B"], "a21oi": ["A1", "A2"], "o21ai": ["A1", "B1"]}
+
 
 def say(text):
     print(f"eco patch: {text}", flush=True)
@@ -860,9 +865,12 @@ def main():
         return name, pool.pop(name)
 
     # Realisations of each function by spare kinds, first choice first
+    # A NAND2, an A21OI with B1 low or an O21AI with A2 low makes a NAND, which an inverter or a NOR2 with
+    # joined inputs turns into an AND, as the spare pool's AND capacity counts them.
+    nands = ["nand2", "a21oi", "o21ai"]
     realisations = {
-        "and": [["and2"], ["mux2"], ["nand2", "inv"]],
-        "inv": [["inv"], ["nand2"], ["nor2"]],
+        "and": [["and2"], ["mux2"]] + [[nand, inverter] for inverter in ("inv", "nor2") for nand in nands],
+        "inv": [["inv"], ["nand2"], ["nor2"], ["a21oi"], ["o21ai"]],
         "buf": [["buf"], ["and2"], ["inv", "inv"]],
         "mux": [["mux2"]],
         "or": [["nor2", "inv"]],
@@ -1025,37 +1033,35 @@ def main():
         inputs = [net_of(item) for item in gate["inputs"]]
         for kind, spare in zip(kinds, spares_used):
             used.setdefault(kind, []).append(spare)
-        plan = []
         function = gate["function"]
         first = spares_used[0]
-        if kinds == ["and2"]:
+        if function == "and" and kinds == ["and2"]:
             plan = [(first, "A", inputs[0]), (first, "B", inputs[1]), (first, "X", output)]
-        elif kinds == ["mux2"] and function == "and":
+        elif function == "and" and kinds == ["mux2"]:
             plan = [(first, "S", inputs[0]), (first, "A1", inputs[1]), (first, "X", output)]
-        elif kinds == ["mux2"]:
-            plan = [(first, "S", inputs[0]), (first, "A0", inputs[1]), (first, "A1", inputs[2]), (first, "X", output)]
-        elif kinds == ["nand2", "inv"]:
+        elif function == "and":
             middle = f"{output}_n"
-            plan = [(first, "A", inputs[0]), (first, "B", inputs[1]), (first, "Y", middle),
-                    (spares_used[1], "A", middle), (spares_used[1], "Y", output)]
-        elif kinds == ["inv"]:
-            plan = [(first, "A", inputs[0]), (first, "Y", output)]
-        elif kinds in (["nand2"], ["nor2"]):
-            plan = [(first, "A", inputs[0]), (first, "B", inputs[0]), (first, "Y", output)]
-        elif kinds == ["buf"]:
+            first_pins, second_pins = NAND_PINS[kinds[0]]
+            plan = [(first, first_pins, inputs[0]), (first, second_pins, inputs[1]), (first, "Y", middle)]
+            plan += [(spares_used[1], pin, middle) for pin in INVERTER_PINS[kinds[1]]] + [(spares_used[1], "Y", output)]
+        elif function == "mux":
+            plan = [(first, "S", inputs[0]), (first, "A0", inputs[1]), (first, "A1", inputs[2]), (first, "X", output)]
+        elif function == "inv":
+            plan = [(first, pin, inputs[0]) for pin in INVERTER_PINS[kinds[0]]] + [(first, "Y", output)]
+        elif function == "buf" and kinds == ["buf"]:
             plan = [(first, "A", inputs[0]), (first, "X", output)]
-        elif kinds == ["and2"] and function == "buf":
+        elif function == "buf" and kinds == ["and2"]:
             plan = [(first, "A", inputs[0]), (first, "B", inputs[0]), (first, "X", output)]
-        elif kinds == ["inv", "inv"]:
+        elif function == "buf":
             middle = f"{output}_n"
             plan = [(first, "A", inputs[0]), (first, "Y", middle), (spares_used[1], "A", middle), (spares_used[1], "Y", output)]
-        elif kinds == ["nor2", "inv"]:
+        elif function == "or":
             middle = f"{output}_n"
             plan = [(first, "A", inputs[0]), (first, "B", inputs[1]), (first, "Y", middle),
                     (spares_used[1], "A", middle), (spares_used[1], "Y", output)]
-        elif kinds == ["xor2"]:
+        elif function == "xor":
             plan = [(first, "A", inputs[0]), (first, "B", inputs[1]), (first, "X", output)]
-        elif kinds == ["sdff"]:
+        elif function == "dff":
             plan = [(first, "D", inputs[0]), (first, "RESET_B", inputs[1]), (first, "Q", output)]
         else:
             fail(f"no wiring for {function} on {kinds}")
