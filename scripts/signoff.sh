@@ -92,10 +92,13 @@ check check-revb-place make check-revb-place
 check scan-flush-revb make scan-flush-revb
 check four-state-revb make four-state-revb
 check equivalence-revb make equivalence-revb
-check check-spares make check-spares
+check check-spares make check-spares SPARES_DEF=build/flow/final/final.def
 
 # Revisions A1 and B1, by the metal-only ECO on A's and B's final layouts
+# The patched bench generates the cases that A1's and B1's sign-off runs read.
 collect
+check eco-bench make eco-bench
+check eco-bench-unpatched make eco-bench-unpatched
 for revision in a1 b1; do
     check command-$revision signoff_pass signoff/pucch_detector_$revision.toml "${signoff_options[@]}"
     check compare-gds-$revision make compare-gds-$revision
