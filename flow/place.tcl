@@ -296,6 +296,53 @@ write_db $out_dir/global.odb
 # Put spare cells over the logic, for metal-only changes later
 source $flow_dir/spares.tcl
 
+# Move each unit's reset stage to the centre of the flip-flops that it resets
+# Placement gives a net of hundreds of loads little weight, so lane 0's stage stood 300 um east of its flip-flops'
+# centre, and its reset reached them through a chain of some 30 repair buffers. Revision B's slew repair then
+# lengthened the chain until recovery failed by 0.93 ns. The stage's own input is one wire from the synchronizer.
+set block [ord::get_db_block]
+foreach bypass [$block getInsts] {
+    set name [$bypass getName]
+    if {![string match *.u_bypass $name]} {
+        continue
+    }
+    set stage [$block findInst "[string range $name 0 end-9].stage\$_DFF_PN0_"]
+    if {$stage eq "NULL"} {
+        continue
+    }
+    set sinks {}
+    set pending [list [[$bypass findITerm X] getNet]]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                foreach output [$load getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend pending [$output getNet]
+                    }
+                }
+            } elseif {[[$iterm getMTerm] getName] eq "RESET_B"} {
+                lappend sinks [$load getLocation]
+            }
+        }
+    }
+    if {[llength $sinks] == 0} {
+        continue
+    }
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $sinks { lindex $point 0 }]] / double([llength $sinks]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $sinks { lindex $point 1 }]] / double([llength $sinks]))}]
+    $stage setLocation $x $y
+    $bypass setLocation $x $y
+    puts [format "place: reset stage %s moved to (%.0f, %.0f), the centre of %d flip-flops" [string range $name 0 end-9] \
+        [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [llength $sinks]]
+}
+
 # Stitch the scan chains by location
 source $flow_dir/scan_stitch.tcl
 global_connect
