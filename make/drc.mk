@@ -5,7 +5,10 @@ DRC_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 DRC_THREADS := 8
 DRC_FULL_A_GDS ?= $(BUILD)/final/final.gds
 DRC_FULL_B_GDS ?= build/revb/final/final.gds
-.PHONY: drc-full-A drc-full-B drc-full-broken
+DRC_FULL_A1_GDS ?= build/a1/final/final.gds
+DRC_FULL_B1_GDS ?= build/b1/final/final.gds
+DRC_FULL_DECKS ?= density sg13g2_maximal
+.PHONY: drc-full-A drc-full-B drc-full-broken drc-density-A1 drc-density-B1
 
 # Run the kit's extra and density decks on a GDS as it stands (name, GDS, top cell)
 # Sign-off runs the main rules. These two decks take about an hour at this size and up to 30 GB, so run
@@ -14,7 +17,7 @@ define drc_full
 	@test -s $(2) || { echo "drc: FAIL, $(2) is missing"; exit 1; }
 	@rm -rf $(DRC_FULL)/$(1)
 	@mkdir -p $(DRC_FULL)/$(1)
-	@for deck in density sg13g2_maximal; do \
+	@for deck in $(DRC_FULL_DECKS); do \
 		echo "drc: $(1) $$deck deck"; \
 		klayout -b -r $(DRC_DECKS)/$$deck.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
 			-rd report=$(abspath $(DRC_FULL)/$(1))/$$deck.lyrdb -rd log=$(abspath $(DRC_FULL)/$(1))/$$deck.log \
@@ -23,7 +26,7 @@ define drc_full
 			-rd drc_json_default=$(DRC_DECKS)/sg13g2_tech_default.json \
 			> $(DRC_FULL)/$(1)/$$deck.out 2>&1 || echo "drc: $$deck deck stopped with status $$?"; \
 	done
-	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --decks density sg13g2_maximal
+	python3 -B scripts/drc_markers.py --run-dir $(DRC_FULL)/$(1) --decks $(DRC_FULL_DECKS)
 endef
 
 drc-full-A:
@@ -31,6 +34,17 @@ drc-full-A:
 
 drc-full-B:
 	$(call drc_full,B,$(DRC_FULL_B_GDS),pucch_detector)
+
+# The density deck alone on A1 and B1, whose extra rules run in tiles
+drc-density-A1:
+	@$(MAKE) --no-print-directory drc-density-run NAME=A1 GDS=$(DRC_FULL_A1_GDS) DRC_FULL_DECKS=density
+
+drc-density-B1:
+	@$(MAKE) --no-print-directory drc-density-run NAME=B1 GDS=$(DRC_FULL_B1_GDS) DRC_FULL_DECKS=density
+
+.PHONY: drc-density-run
+drc-density-run:
+	$(call drc_full,$(NAME),$(GDS),pucch_detector)
 
 # The marker count must fail on a small layout with a Metal1 fill tile under the minimum width
 drc-full-broken:
@@ -61,9 +75,15 @@ define drc_tiles
 	python3 -B scripts/drc_markers.py --tiles $(DRC_FULL)/$(1)_tiles/tiles.json --tile-dir $(DRC_FULL)/$(1)_tiles
 endef
 
-.PHONY: drc-tiles-A drc-tiles-B
+.PHONY: drc-tiles-A drc-tiles-B drc-tiles-A1 drc-tiles-B1
 drc-tiles-A:
 	$(call drc_tiles,A,$(DRC_FULL_A_GDS),pucch_detector)
 
 drc-tiles-B:
 	$(call drc_tiles,B,$(DRC_FULL_B_GDS),pucch_detector)
+
+drc-tiles-A1:
+	$(call drc_tiles,A1,$(DRC_FULL_A1_GDS),pucch_detector)
+
+drc-tiles-B1:
+	$(call drc_tiles,B1,$(DRC_FULL_B1_GDS),pucch_detector)
