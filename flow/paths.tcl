@@ -59,11 +59,22 @@ dict for {corner views} $signoff_corners {
 # Refuse parasitics of another layout
 # The second ECO pass changes nets after sign-off extracted its input, so that pass's parasitics leave the new
 # nets to estimates. Sign-off's parasitics of the final layout itself are needed then.
-with_output_to_variable annotation { report_parasitic_annotation }
+# A spare gate's open output is a driver without a net, which no extraction holds, so it is not counted.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
     || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "paths: FAIL, no annotation counts in: $annotation"
 }
+set open_outputs 0
+foreach line [split $annotation \n] {
+    if {[regexp {^\s+(\S+)$} $line -> pin_name]} {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne "" && [get_nets -quiet -of_objects $pin] in {"" NULL}} {
+            incr open_outputs
+        }
+    }
+}
+set unannotated [expr {$unannotated - $open_outputs}]
 if {$unannotated + $partial > 0} {
     error "paths: FAIL, $unannotated nets without and $partial nets with partial parasitics from $spef_dir, which belong to another layout"
 }
