@@ -25,3 +25,13 @@ check-spares-broken:
 	@grep -q '^FAIL flip-flops: worst 0 .*in the removed area' $(SPARES_CHECKS)/broken.log || \
 		{ echo "check-spares-broken: FAIL, no shortfall of flip-flops named in the removed area"; exit 1; }
 	@echo "check-spares-broken: PASS, the check names the flip-flops missing in the removed area"
+
+# Tie cells, their fanout and the slew of the constant nets on sign-off's parasitics at slow
+TIES_SPEF ?= build/signoff/pucch_detector/parasitics/slow_1p08V_125C.spef
+.PHONY: tie-report
+tie-report:
+	@test -f $(TIES_SPEF) || { echo "tie-report: FAIL, $(TIES_SPEF) is missing; run the sign-off command first"; exit 1; }
+	@mkdir -p $(LOGS)
+	FLOW_IN=$(BUILD)/final/final.odb FLOW_SPEF=$(TIES_SPEF) $(PNR) -log $(LOGS)/ties.log flow/ties.tcl > /dev/null 2>&1 \
+		|| { tail -5 $(LOGS)/ties.log; exit 1; }
+	@grep '^ties:' $(LOGS)/ties.log
