@@ -1071,7 +1071,10 @@ def main():
                 continue
             lines.append(f"eco_connect {{{instance}}} {pin} {{{net}}}")
         if function == "dff":
-            lines.append(f"eco_rename {{{first}}} {{{gate['instance']}}}")
+            # Escape the brackets of the name, as the database holds the names of the netlist's escaped identifiers;
+            # an unescaped name reads as a bus bit, and sign-off's extraction then leaves the cell's nets partial.
+            escaped = gate["instance"].replace("[", "\\[").replace("]", "\\]")
+            lines.append(f"eco_rename {{{first}}} {{{escaped}}}")
     lines.append("")
     lines.append("# Registers whose data input the patch now drives")
     for rewire in rewires:
