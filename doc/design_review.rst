@@ -205,3 +205,73 @@ by a bench run, and the table says what that showed and what changed.
      - The writer gives up a slot after 17,600 cycles without an RE, and the
        datapath then reaches a boundary.
      - ``stall``
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (spare cells in revision A's base and the
+receive-chain exclusion by a metal-only ECO on revisions A and B) was
+reviewed in the same way before its work began.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Groups of one gate of each kind on a 133 um pitch put 4 AND2 within
+       150 um of the lane's input word, and the 32nd AND2 lies about
+       420 um away. Sizing 32 AND2 within reach takes 7.1 % of the core.
+     - serious
+     - Gates are mapped by function, the zeroing acts at the narrowest
+       point, and the pool is sized from the patch in the specification
+       (section Spare cells) before A's base was laid out again.
+     - ``make check-spares`` on A's final layout; the ECO's spare use in
+       run 18
+   * - C2
+     - Spare flip-flops behind a unit's clock gate miss the copy strobe when
+       an apply is taken with the datapath idle.
+     - serious
+     - Spare flip-flops hang on ungated leaves of ``clk_core``, and each
+       used one holds its value with a mux on D.
+     - ``antenna_apply`` (idle apply); ``make check-spares`` (clock traced
+       to ``clk_core`` with no gate)
+   * - C3
+     - Revision B built on A1 is compared with the patched RTL, against the
+       requirements.
+     - serious
+     - B stays on A's database; the change reaches B as B1, by the same
+       script on B's database.
+     - ``pucch_detector_revb`` and ``pucch_detector_b1`` in run 18
+   * - C4
+     - One spare output drives 32 AND inputs over about 280 x 280 um,
+       well over 1.0 ns of transition at slow.
+     - moderate
+     - A buffer tree from spares, 8 loads a buffer, and repeaters on long
+       nets; the new nets are timed at each revision's limits.
+     - The ECO's new-net report; ``electrical`` of A1 and B1 in run 18
+   * - C5
+     - Thresholds set for four antennas give about 8 % false alarm with
+       one, and the format 2 noise keeps its four-antenna value.
+     - moderate
+     - The interface specification asks for thresholds and noise floor of
+       the active count in the same apply as the field.
+     - ``antenna_count``
+   * - C6
+     - Spare flip-flops with all inputs tied leave the field's flip-flops
+       out of the scan chains.
+     - moderate
+     - Spare flip-flops are scan flip-flops stitched into the chains with
+       D tied; the ECO changes only D, reset and the loads of Q.
+     - ``make scan-flush-a1``, ``make scan-flush-b1``
+   * - C7
+     - The frozen check reads the DEF, which holds no fill, so base-layer
+       fill drawn anew after the ECO would change base masks unnoticed.
+     - moderate
+     - The start's Activ and TopMetal1 fill is taken over; the GDS is
+       compared with its start's on every base layer and TopMetal1.
+     - ``make compare-gds-a1``, ``make compare-gds-b1``

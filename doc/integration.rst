@@ -9,7 +9,8 @@ how to join its pins, supplies, clocks and resets, and which views you
 receive. The interface specification gives the ports and protocols, and the
 specification gives the function. It comes in two revisions, A and B, with
 the same pins and outline, which the project's README lists with the run
-that signed each off.
+that signed each off. Release 1.1 adds revisions A1 and B1, which differ
+from A and B in metal alone.
 
 Placement and neighbours
 ------------------------
@@ -241,10 +242,46 @@ netlist, parasitics and timing models from its own views. B's ECO added
 differs from A's only through those cells (run 15). B's utilization is
 55.1 % against A's 54.7 %.
 
+Revisions A1 and B1
+-------------------
+
+Revisions A1 and B1 add the receive-chain exclusion, ring byte 2 bits
+7:4 (``antenna_off``), which the interface specification describes. A1 is
+made from revision A's routed database and B1 from B's, by a change in
+metal alone on spare cells, and each is signed off with its own
+configuration (``pucch_detector_a1``, ``pucch_detector_b1``) on the
+patched RTL. A1 keeps A's limits and B1 B's. Their base layers, from the
+wells to the contacts, and their TopMetal1 and TopVia1 are those of their
+start, fill included, so an A1 or B1 die can be made from A's or B's base
+masks with new masks for Metal1 to Metal5 and Via1 to Via4 only. Their
+pins, outline and pin order are A's.
+
+Take the netlist, parasitics and timing models of each from its own views.
+The ECO's pin edits (``pucch_detector_eco.tcl``) and its record of the
+gates and spares (``pucch_detector_eco.json``) come with the views of A1
+and B1.
+
+Spare cells
+-----------
+
+Revision A's base holds 363 spare groups of 17 cells, 6,171 cells and
+79,694 um2, spread so that every point of the logic has four groups within
+150 um. Each group holds five AND2, two NAND2, a NOR2, two inverters, a
+buffer, two 2:1 muxes, an A21OI, an O21AI, an XOR2 and a scan flip-flop.
+The gates' inputs are tied low and their outputs are open; the flip-flops
+are on ungated ``clk_core`` leaves and in the scan chains. Their instance
+names begin with ``spare_``. Revision B keeps all of them. The exclusion
+uses 68 of them on A1 (32 AND2, 24 buffers, 7 muxes, 4 flip-flops and an
+inverter), so every group but a few keeps its cells for a later change.
+
 Open items
 ----------
 
 These items remain open, as the project's README lists them.
+
+* Release 1.1 (A with spares, B, A1 and B1) has its figures recorded by
+  the sign-off command, but its run at the release bars is still to come.
+* The kit's extra rules have not been run on the GDS of release 1.1.
 
 * TopMetal2 is at 0 % against the kit's global minimum of 25 % (rule
   TM2.c). Your TopMetal2 straps and fill over the block must bring it.

@@ -994,6 +994,11 @@ once even while every unit's clock gate is off (review finding C2).
      - 48
      -
 
+The four flip-flops stand beside the ring, whose image they copy, and the
+rest beside the lane. Their outputs run over 1.2 mm from the ring to the
+lane, past the SRAM band, and take a repeater from a spare buffer every
+250 um on the way, 20 in all, so the change uses 68 spares.
+
 The change is held as patches to a copy of the RTL, the model and the
 testbench. ``make eco-source`` applies them, and the RTL of revisions A and B
 stays at release 1.0.

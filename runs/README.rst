@@ -162,3 +162,19 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - A 54.7 %, B 55.1 %
+   * - 18 trial builds with spares
+     - A with spares on a lattice (reach check failed), then by the greedy cover; B's ECO on the second
+     - A +0.588 and +0.284 (sign-off); B -0.931 (flow, recovery at lane 0's reset)
+     - B -19.812
+     - A +0.066 and +0.080 (sign-off)
+     - 0
+     - 0
+     - A 55.5 % and 55.3 %, B 55.7 %
+   * - 18 release 1.1 from a clean checkout, with ``--record``
+     - whole sign-off of A, B and A1 (B1 stopped, disk full), own checks, density deck of A1 and B1
+     - A +0.224, B +0.170, A1 +0.221, B1 not finished (sign-off); fill estimated B +0.136, A1 +0.211, B1 +0.106
+     - 0.000
+     - A +0.067, B +0.023, A1 +0.067, B1 not finished (sign-off)
+     - 0
+     - 0
+     - A 55.1 %, B 55.3 %
