@@ -134,7 +134,7 @@ fill is taken over in the GDS.
      - +0.366 ns, +0.190 ns, 0.631 ns (limit 0.7 ns)
    * - Masks changed
      - Metal1 to Metal5, Via1 to Via4
-     - not yet compared
+     - Metal1 to Metal5, Via1 to Via4
 
 The 32 ANDs took AND2 spares within 180 um of the sample registers, and
 the four flip-flops' outputs reach the lane's select through five
@@ -215,10 +215,24 @@ A1 passed at its second run, as did each of its own checks:
    CHECK ECO CELLS PASS
    equivalence: 37 s, exit 0 (routed A1 netlist against the patched RTL)
 
-B1's sign-off run stopped with the disk full (``signoff itself failed
-(OSError(28, 'No space left on device'))`` in ``rtl``, and ``lvs``), and
-B1's own checks failed for the same reason. Its run again is not part of
-this record yet.
+B1's first sign-off run stopped when the disk filled (``signoff itself
+failed (OSError(28, 'No space left on device'))`` in ``rtl``, and
+``lvs``), and its own checks failed for the same reason. Once space was
+freed, both ran again in the same clone and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pucch_detector_b1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+   frozen base_layers | 0 changes
+   goals utilisation_pct | 55.324 (at most 56)
+   compare gds: masks changed: Metal1, Metal2, Metal3, Metal4, Metal5, Via1, Via2, Via3, Via4
+   CHECK ECO CELLS PASS
+   equivalence: 46 s, exit 0 (routed B1 netlist against the patched RTL)
+   SCAN FLUSH PASS
+   FOUR STATE PASS
+
+B1's setup slack at sign-off is +0.140 ns and its hold slack +0.023 ns,
+at B's limits.
 
 Density fill is not extracted, so its effect on timing is estimated as in
 run 17: ``make paths-fill-estimate`` on sign-off's parasitics of each final

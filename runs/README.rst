@@ -171,10 +171,10 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - A 55.5 % and 55.3 %, B 55.7 %
    * - 18 release 1.1 from a clean checkout, with ``--record``
-     - whole sign-off of A, B and A1 (B1 stopped, disk full), own checks, density deck of A1 and B1
-     - A +0.224, B +0.170, A1 +0.221, B1 not finished (sign-off); fill estimated B +0.136, A1 +0.211, B1 +0.106
+     - whole sign-off of A, B, A1 and B1, own checks, density deck of A1 and B1, views of all four
+     - A +0.224, B +0.170, A1 +0.221, B1 +0.140 (sign-off); fill estimated B +0.136, A1 +0.211, B1 +0.106
      - 0.000
-     - A +0.067, B +0.023, A1 +0.067, B1 not finished (sign-off)
+     - A +0.067, B +0.023, A1 +0.067, B1 +0.023 (sign-off)
      - 0
      - 0
      - A 55.1 %, B 55.3 %

@@ -29,6 +29,21 @@ pucch_detector_a1,setup_slack_ns,0.221348
 pucch_detector_a1,synth_cells,57994
 pucch_detector_a1,timed_endpoints,60854
 pucch_detector_a1,wire_length_um,6.23308e+06
+pucch_detector_b1,bench_f1_latency_cycles,2321
+pucch_detector_b1,bench_prb_slot_cycles,336
+pucch_detector_b1,cell_area_um2,1.54614e+06
+pucch_detector_b1,core_area_um2,4.63864e+06
+pucch_detector_b1,die_area_um2,4.73439e+06
+pucch_detector_b1,excepted_endpoints,764
+pucch_detector_b1,exceptions,16
+pucch_detector_b1,hold_slack_ns,0.023259
+pucch_detector_b1,max_delays_ns,8
+pucch_detector_b1,period_ns,8.138
+pucch_detector_b1,power_mw,72.6393
+pucch_detector_b1,setup_slack_ns,0.139941
+pucch_detector_b1,synth_cells,57994
+pucch_detector_b1,timed_endpoints,60854
+pucch_detector_b1,wire_length_um,6.18802e+06
 pucch_detector_revb,bench_f1_latency_cycles,2321
 pucch_detector_revb,bench_prb_slot_cycles,336
 pucch_detector_revb,cell_area_um2,1.54614e+06

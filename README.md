@@ -17,39 +17,44 @@ cells.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: release 1.1 is built and recorded, but not signed off at the
-release bars.** Run 18 is a `SIGNOFF_OPTIONS=--record make signoff` of a
-clean checkout of commit 1a89f05 with an empty build folder: it built A
-from the RTL to GDS with the spares, B by its ECO on A, and A1 and B1 by
-the metal-only ECO on A and B, ran the sign-off command on all four and
-recorded their figures in `runs/signoff.csv`. A gave SIGNOFF PASS (28 checks), B SIGNOFF PASS (29) and A1 SIGNOFF PASS (29), each with every own check passing. B1's sign-off run stopped when the disk filled, and its run again is not finished in this record. The run
-with the release bars, which compares figures with that record and which
-the sign-off command will not combine with `--record`, has not been run
-yet; until it passes, release 1.1 is not signed off. Release 1.0 (below)
-stays signed off. Each figure below names the run that made it; the runs
-are described in `runs/`, whose records hold the report excerpts. Later
-commits than 1a89f05 change only documents, the path report's count of
-annotated nets, the tie report and the DRC targets of A1 and B1.
+**Status: release 1.1 is built and recorded with every revision passing,
+but not yet signed off at the release bars.** Run 18 is a
+`SIGNOFF_OPTIONS=--record make signoff` of a clean checkout of commit
+1a89f05 with an empty build folder: it built A from the RTL to GDS with the
+spares, B by its ECO on A, and A1 and B1 by the metal-only ECO on A and B,
+ran the sign-off command on all four and recorded their figures in
+`runs/signoff.csv`. A gave SIGNOFF PASS (28 checks), and B, A1 and B1
+SIGNOFF PASS (29 each), each with every own check passing. A1 and B1 were
+remade in the same clone at commit cede193, which fixes the names that the
+ECO gives its spare flip-flops, and B1's sign-off run was run again after
+the disk filled (`runs/18-release-1-1.rst`). The run with the release bars,
+which compares figures with that record and which the sign-off command
+will not combine with `--record`, has not been run yet; until it passes,
+release 1.1 is not signed off. Release 1.0 (below) stays signed off. Each
+figure below names the run that made it; the runs are described in
+`runs/`, whose records hold the report excerpts. Commits after cede193
+change only documents, the path report's count of annotated nets, the tie
+report and the DRC targets of A1 and B1.
 
 | Target | Limit | A | B | A1 | B1 | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | not yet run | run 18 |
-| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | not yet run | bench `workload`, run 18 |
-| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | not yet run | bench `workload`, run 18 |
-| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.224 ns | +0.170 ns | +0.221 ns | not yet run | run 18, sign-off slack |
-| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.067 ns | +0.023 ns | +0.067 ns | not yet run | run 18, sign-off slack |
-| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | not yet run | run 18, sign-off electrical |
-| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 80 ps, 0.086 ns | 86 ps, 0.088 ns | 81 ps, 0.086 ns | not yet run | run 18, sign-off clocks |
-| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | not yet run | run 18, sign-off ir |
-| Power at the workload, typical corner | | 72.5 mW | 72.6 mW | 72.5 mW | not yet run | run 18, sign-off power |
+| Sign-off verdict, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | run 18 |
+| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | 336 | bench `workload`, run 18 |
+| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | 2,321 | bench `workload`, run 18 |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.224 ns | +0.170 ns | +0.221 ns | +0.140 ns | run 18, sign-off slack |
+| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.067 ns | +0.023 ns | +0.067 ns | +0.023 ns | run 18, sign-off slack |
+| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | met | run 18, sign-off electrical |
+| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 80 ps, 0.086 ns | 86 ps, 0.088 ns | 81 ps, 0.086 ns | 86 ps, 0.088 ns | run 18, sign-off clocks |
+| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | run 18, sign-off ir |
+| Power at the workload, typical corner | | 72.5 mW | 72.6 mW | 72.5 mW | 72.6 mW | run 18, sign-off power |
 | Utilization | 56 % | 55.1 % | 55.3 % | the same cells | the same cells | run 18, sign-off placement and goals |
 | B's ECO, instances touched | 4 % of A's | | 1.26 % (1.41 % by sign-off's count) | | | run 18, `make check-revb`, sign-off goals |
-| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | not yet run | run 18, `make compare-gds-a1`, `-b1` |
-| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 68 spares rewired | not yet run | run 18, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
-| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | not yet run | run 18, sign-off routing, antenna, drc, lvs |
-| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (53 s); sign-off equiv and rtl pass | proved (51 s); sign-off equiv and rtl pass | proved (37 s); sign-off equiv and rtl pass | not yet run | run 18, `make equivalence`, `-revb`, `-a1`, `-b1` |
-| Scan chains, flushed | 8 | 7 x 1,960 to 1,961 and 262 flip-flops | the same | the same chains | not yet run | run 18, `make scan-flush` and its variants |
-| No unknown control output after reset | | passes | passes | passes | not yet run | run 18, `make four-state` and its variants |
+| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | run 18, `make compare-gds-a1`, `-b1` |
+| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 68 spares rewired | 0; 68 spares rewired | run 18, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
+| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | clean | run 18, sign-off routing, antenna, drc, lvs |
+| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (53 s); sign-off equiv and rtl pass | proved (51 s); sign-off equiv and rtl pass | proved (37 s); sign-off equiv and rtl pass | proved (46 s); sign-off equiv and rtl pass | run 18, `make equivalence`, `-revb`, `-a1`, `-b1` |
+| Scan chains, flushed | 8 | 7 x 1,960 to 1,961 and 262 flip-flops | the same | the same chains | the same chains | run 18, `make scan-flush` and its variants |
+| No unknown control output after reset | | passes | passes | passes | passes | run 18, `make four-state` and its variants |
 | RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | the same RTL | 98.0 %, 94.9 % | the patched RTL | run 18, sign-off coverage |
 | Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 % | the same RTL | 93.3 %, 90 % | the patched RTL | run 18, sign-off mutants |
 | Spares within 150 um of every logic cell | the patch's needs | 4 groups or more, 0 of 77,500 points short | the same spares | 68 used, 6,103 left | the same | run 18, `make check-spares`, the ECO's record |
@@ -109,7 +114,9 @@ fill must bring, and the items listed below.
   escaping the brackets of their names; the run was stopped, the fix
   (commit cede193, which touches only `scripts/eco_patch.py`) was pulled
   into the same clone, and A1 and B1 were remade from the same A and B
-  and signed off there. A and B come from commit 1a89f05 unchanged.
+  and signed off there. B1's sign-off run and own checks then ran a
+  second time, after the disk filled during the first. A and B come from
+  commit 1a89f05 unchanged.
 - The kit's extra rules have not been run in tiles on the GDS of release
   1.1's A, B, A1 or B1 (`make drc-tiles-A` and its variants, about an hour
   each on eleven cores); their last run was run 17's, on release 1.0. The
