@@ -272,10 +272,10 @@ Not run or open
   36.49, 35.19, 36.10, 35.91, 41.59, 48.47 and 43.65 %. Only TM2.c
   (TopMetal2 at 0 %, the chip's) remains, as for A and B in run 17.
   Metal1 is 0.2 to 0.3 points over its minimum of 35 %.
-* Two of 30 mutants survived on the patched RTL: bit 9 of tap 10 in
-  ``lane_window`` (argued equivalent in release 1.0), and the test-mode
-  bypass of a reset stage in the lane's DFT stuck at 1, of the same kind
-  as the sequencer's bypass that release 1.0 argued equivalent. This one
-  was neither argued nor given a test here.
+* Two of 30 mutants survived on the patched RTL, the same two as on A's
+  RTL in this run: bit 9 of tap 10 in ``lane_window``, and pin S of
+  ``u_reset_sequencer.u_bypass`` stuck at 1 (the report names the shared
+  ``test_mode`` net after one of its loads, in lane 0's DFT). Release 1.0
+  argued both equivalent; neither is proved.
 * The ECO's AND capacity had no margin at the worst point (32 of 32).
 * The release 1.0 open items of the README still apply.

@@ -129,10 +129,11 @@ fill must bring, and the items listed below.
 - Sign-off's parasitics once left one spare's tie net with a pin on a node
   of its own, in a trial build whose spares were not yet fixed after
   placement; it did not recur, and its cause was not found.
-- Two of 30 mutants survived on A1's patched RTL: bit 9 of tap 10 in
-  `lane_window` (below), and the test-mode bypass of a reset stage in the
-  lane's DFT stuck at 1, of the same kind as the sequencer's bypass below.
-  The second was neither argued nor given a test yet.
+- Two of 30 mutants survived on A1's patched RTL, the same two as on A's
+  RTL: bit 9 of tap 10 in `lane_window` and the sequencer's reset bypass
+  (pin S of `u_reset_sequencer.u_bypass` stuck at 1; sign-off names the
+  shared `test_mode` net after one of its loads in lane 0's DFT). Both are
+  argued equivalent below, not proved.
 - The spare pool meets the patch of the exclusion with no margin on AND
   capacity at the worst point (32 of 32). A later patch of more ANDs in the
   same place would reach farther than 150 um for its spares.
