@@ -338,3 +338,6 @@ include make/eco_bench.mk
 
 # Checks of revisions A1 and B1
 include make/eco_checks.mk
+
+# Proofs of the mutants that survive every bench case
+include make/mutants.mk

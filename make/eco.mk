@@ -6,7 +6,7 @@ ECO_LOGS := $(ECO)/logs
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_SOURCES := $(RTL) $(sort $(wildcard model/*.py)) $(sort $(wildcard tb/*.sv tb/*.rst)) \
-	$(sort $(shell find tests/cases -type f 2>/dev/null))
+	$(sort $(shell find tests/cases -path tests/cases/mutants -prune -o -type f -print 2>/dev/null))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_NETLIST := $(ECO)/synth/pucch_detector.v
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -28,6 +28,9 @@ $(ECO_SRC)/stamp: $(ECO_STAMPS)/source.sha
 	@mkdir -p $(ECO_SRC)/tests $(ECO_LOGS)
 	@cp -r rtl model tb $(ECO_SRC)/
 	@cp -r tests/cases $(ECO_SRC)/tests/
+
+	# Leave out the mutant copies, which no bench reads
+	@rm -rf $(ECO_SRC)/tests/cases/mutants
 	@for patch in $(ECO_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_LOGS)/patch_$$(basename $$patch .patch).log 2>&1 \
 			|| { cat $(ECO_LOGS)/patch_$$(basename $$patch .patch).log; exit 1; }; \
