@@ -279,9 +279,8 @@ Open items
 
 These items remain open, as the project's README lists them.
 
-* Release 1.1 (A with spares, B, A1 and B1) has its figures recorded by
-  the sign-off command, but its run at the release bars is still to come.
-* The kit's extra rules have not been run on the GDS of release 1.1.
+* The kit's extra rules ran in tiles on the GDS of A1 and B1 and found
+  nothing. On release 1.1's A and B they have not been run.
 
 * TopMetal2 is at 0 % against the kit's global minimum of 25 % (rule
   TM2.c). Your TopMetal2 straps and fill over the block must bring it.
@@ -294,7 +293,9 @@ These items remain open, as the project's README lists them.
   324 of its 43,669 compare points, multiplier products of the combiner.
   The separate proof of each revision's routed netlist against the RTL is
   complete.
-* Four surviving mutants are equivalent by reasoning, not by proof.
+* Four mutants of sign-off's mutation run survive every bench case. Each
+  is proved equal to the RTL by k-induction, two of them under an
+  assumption that is itself proved on the whole design.
 * In the bench run ``reset_core``, whose slots come 2,200 cycles apart, one
   slot's format 1 results take 2,517 cycles, above the 2,500 limit. On the
   requirements' timeline (bench run ``workload``) the figure is 2,321.

@@ -17,53 +17,48 @@ cells.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: release 1.1 is built and recorded with every revision passing,
-but not yet signed off at the release bars.** Run 18 is a
-`SIGNOFF_OPTIONS=--record make signoff` of a clean checkout of commit
-1a89f05 with an empty build folder: it built A from the RTL to GDS with the
-spares, B by its ECO on A, and A1 and B1 by the metal-only ECO on A and B,
-ran the sign-off command on all four and recorded their figures in
-`runs/signoff.csv`. A gave SIGNOFF PASS (28 checks), and B, A1 and B1
-SIGNOFF PASS (29 each), each with every own check passing. A1 and B1 were
-remade in the same clone at commit cede193, which fixes the names that the
-ECO gives its spare flip-flops, and B1's sign-off run was run again after
-the disk filled (`runs/18-release-1-1.rst`). The run with the release bars,
-which compares figures with that record and which the sign-off command
-will not combine with `--record`, has not been run yet; until it passes,
-release 1.1 is not signed off. Release 1.0 (below) stays signed off. Each
-figure below names the run that made it; the runs are described in
-`runs/`, whose records hold the report excerpts. Commits after cede193
-change only documents, the path report's count of annotated nets, the tie
-report and the DRC targets of A1 and B1.
+**Status: release 1.1 is signed off.** Run 19 is a clean
+`SIGNOFF_OPTIONS=--release make signoff` of commit 87cf1c6 with an empty
+build folder: it built A from the RTL to GDS with the spares, B by its ECO
+on A, and A1 and B1 by the metal-only ECO on A and B, and ran the sign-off
+command at the release bars on all four. Each gave SIGNOFF PASS (A 29
+checks, B, A1 and B1 30 each), with every figure as run 18 recorded it in
+`runs/signoff.csv`, and all 27 own checks passed. Release 1.0 (below)
+stays signed off. Each figure below names the run that made it; the runs
+are described in `runs/`, whose records hold the report excerpts
+(`runs/19-release-1-1-signoff.rst`). Commits after 87cf1c6 add the mutant
+proofs and documents; they leave the RTL, the constraints, the layout
+scripts and the sign-off configurations as they are.
 
 | Target | Limit | A | B | A1 | B1 | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict, `--record` | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | run 18 |
-| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | 336 | bench `workload`, run 18 |
-| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | 2,321 | bench `workload`, run 18 |
-| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.224 ns | +0.170 ns | +0.221 ns | +0.140 ns | run 18, sign-off slack |
-| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.067 ns | +0.023 ns | +0.067 ns | +0.023 ns | run 18, sign-off slack |
-| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | met | run 18, sign-off electrical |
-| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 80 ps, 0.086 ns | 86 ps, 0.088 ns | 81 ps, 0.086 ns | 86 ps, 0.088 ns | run 18, sign-off clocks |
-| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | run 18, sign-off ir |
-| Power at the workload, typical corner | | 72.5 mW | 72.6 mW | 72.5 mW | 72.6 mW | run 18, sign-off power |
-| Utilization | 56 % | 55.1 % | 55.3 % | the same cells | the same cells | run 18, sign-off placement and goals |
-| B's ECO, instances touched | 4 % of A's | | 1.26 % (1.41 % by sign-off's count) | | | run 18, `make check-revb`, sign-off goals |
-| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | run 18, `make compare-gds-a1`, `-b1` |
-| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 68 spares rewired | 0; 68 spares rewired | run 18, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
-| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | clean | run 18, sign-off routing, antenna, drc, lvs |
-| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (53 s); sign-off equiv and rtl pass | proved (51 s); sign-off equiv and rtl pass | proved (37 s); sign-off equiv and rtl pass | proved (46 s); sign-off equiv and rtl pass | run 18, `make equivalence`, `-revb`, `-a1`, `-b1` |
-| Scan chains, flushed | 8 | 7 x 1,960 to 1,961 and 262 flip-flops | the same | the same chains | the same chains | run 18, `make scan-flush` and its variants |
-| No unknown control output after reset | | passes | passes | passes | passes | run 18, `make four-state` and its variants |
-| RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | the same RTL | 98.0 %, 94.9 % | the patched RTL | run 18, sign-off coverage |
-| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 % | the same RTL | 93.3 %, 90 % | the patched RTL | run 18, sign-off mutants |
-| Spares within 150 um of every logic cell | the patch's needs | 4 groups or more, 0 of 77,500 points short | the same spares | 68 used, 6,103 left | the same | run 18, `make check-spares`, the ECO's record |
-| clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.222 to 2.564 ns, 0 nets off their regions | the same tree, frozen | the same tree | the same tree | run 18, `make measure` |
-| Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns (B, B1) | | +0.136 ns | +0.211 ns | +0.106 ns | run 18's layouts, `make paths-fill-estimate` (an estimate) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | run 19 |
+| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | 336 | bench `workload`, run 19 |
+| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | 2,321 | bench `workload`, run 19 |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.224 ns | +0.170 ns | +0.221 ns | +0.140 ns | run 19, sign-off slack |
+| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.067 ns | +0.023 ns | +0.067 ns | +0.023 ns | run 19, sign-off slack |
+| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | met | run 19, sign-off electrical |
+| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 80 ps, 0.086 ns | 86 ps, 0.088 ns | 81 ps, 0.086 ns | 86 ps, 0.088 ns | run 19, sign-off clocks |
+| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | run 19, sign-off ir |
+| Power at the workload, typical corner | | 72.5 mW | 72.6 mW | 72.5 mW | 72.6 mW | run 19, sign-off power |
+| Utilization | 56 % | 55.1 % | 55.3 % | the same cells | the same cells | run 19, sign-off placement and goals |
+| B's ECO, instances touched | 4 % of A's | | 1.26 % (1.41 % by sign-off's count) | | | run 19, `make check-revb`, sign-off goals |
+| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | run 19, `make compare-gds-a1`, `-b1` |
+| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 68 spares rewired | 0; 68 spares rewired | run 19, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
+| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | clean | run 19, sign-off routing, antenna, drc, lvs |
+| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (56 s); sign-off equiv and rtl pass | proved (57 s); sign-off equiv and rtl pass | proved (45 s); sign-off equiv and rtl pass | proved (48 s); sign-off equiv and rtl pass | run 19, `make equivalence`, `-revb`, `-a1`, `-b1` |
+| Scan chains, flushed | 8 | 7 x 1,960 to 1,961 and 262 flip-flops | the same | the same chains | the same chains | run 19, `make scan-flush` and its variants |
+| No unknown control output after reset | | passes | passes | passes | passes | run 19, `make four-state` and its variants |
+| RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | the same RTL | 98.0 %, 94.9 % | the patched RTL | run 19, sign-off coverage |
+| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 %; the 4 survivors proved equivalent | the same RTL | 93.3 %, 90 %; the same 4 survivors | the patched RTL | run 19, sign-off mutants; `make mutant-proofs` at 73f9914 |
+| Spares within 150 um of every logic cell | the patch's needs | 4 groups or more, 0 of 76,547 points short | the same spares | 68 used, 6,103 left | the same | run 19, `make check-spares`, the ECO's record |
+| clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.222 to 2.564 ns, 0 nets off their regions | the same tree, frozen | the same tree | the same tree | run 19, `make measure` |
+| Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns (B, B1) | | +0.136 ns | +0.211 ns | +0.106 ns | run 19's layouts, `make paths-fill-estimate` (an estimate) |
 
 ## Release 1.1
 
-Release 1.1 is the layout of commit 1a89f05 (run 18). It puts 363 spare
+Release 1.1 is the layout of commit 87cf1c6, signed off in run 19; its
+DEF files are byte for byte those of run 18 (commit 1a89f05). It puts 363 spare
 groups (6,171 cells, 79,694 um2) into A's base, shares each tie cell among
 up to 8 pins (6,252 tie cells, 45,375 um2, against 13,443 and 97,564 um2
 in release 1.0), moves each unit's reset stage to the centre of the
@@ -81,9 +76,12 @@ A1 and B1 by one metal-only ECO script each on their start's final
 database, with no cell added, removed or moved, base layers, TopMetal1 and
 TopVia1 unchanged and only Metal1 to Metal5 and Via1 to Via4 new; the
 own checks of all four revisions; the hand-off views of all four, built
-by `make views` on run 18's layouts, whose checks they passed. Open: the
-run with the release bars,
-the items below, and release 1.0's open items, which still apply.
+by `make views` on run 18's layouts, whose checks they passed. Closed in
+run 19: the clean run at the release bars, SIGNOFF PASS on all four
+revisions with every own check passing. Closed after it: the kit's extra
+rules in tiles on A1's and B1's GDS, and proofs of the four surviving
+mutants. Open: the items below, and release 1.0's open items, which still
+apply.
 
 ## Release 1.0
 
@@ -105,23 +103,17 @@ fill must bring, and the items listed below.
 
 ## Open items and known weaknesses
 
-- Release 1.1 is not signed off at the release bars. Run 18 recorded the
-  figures of all four revisions with `--record`; the sign-off command will
-  not combine that with `--release`, so a clean `SIGNOFF_OPTIONS=--release
-  make signoff` of the same commit must follow and pass.
-- Run 18 is not one uninterrupted run. A1's first sign-off run failed its
-  parasitics, because the ECO had renamed the spare flip-flops without
-  escaping the brackets of their names; the run was stopped, the fix
-  (commit cede193, which touches only `scripts/eco_patch.py`) was pulled
-  into the same clone, and A1 and B1 were remade from the same A and B
-  and signed off there. B1's sign-off run and own checks then ran a
-  second time, after the disk filled during the first. A and B come from
-  commit 1a89f05 unchanged.
-- The kit's extra rules have not been run in tiles on the GDS of release
-  1.1's A, B, A1 or B1 (`make drc-tiles-A` and its variants, about an hour
-  each on eleven cores); their last run was run 17's, on release 1.0. The
-  kit's density deck ran on A1 and B1 (run 18's layouts) and found only
-  TM2.c; Metal1 stands 0.2 to 0.3 points over its 35 % minimum there.
+- Run 19 ran in a clean clone that has no locked copy of the
+  specification's limits beside it, so its sign-off runs found the lock
+  check not applicable. `signoff lock` and each configuration's
+  `--only lock` run passed in the working tree at commit c3ded1f, whose
+  sign-off configurations are those of 87cf1c6.
+- The extra rules in tiles ran on A1's and B1's GDS from run 18, whose DEF
+  files equal run 19's, and found no marker (`make drc-tiles-A1`,
+  `drc-tiles-B1`). On release 1.1's A and B they have not been run; their
+  last run was run 17's, on release 1.0. The kit's density deck ran on A1
+  and B1 (run 18's layouts) and found only TM2.c; Metal1 stands 0.2 to 0.3
+  points over its 35 % minimum there.
 - With spares, the equivalence proof of a routed netlist had no answer in
   11 minutes; `make equivalence` now leaves the unused spares out of the
   copy that it proves (exact with `scan_en` held at 0). Sign-off's own
@@ -129,11 +121,6 @@ fill must bring, and the items listed below.
 - Sign-off's parasitics once left one spare's tie net with a pin on a node
   of its own, in a trial build whose spares were not yet fixed after
   placement; it did not recur, and its cause was not found.
-- Two of 30 mutants survived on A1's patched RTL, the same two as on A's
-  RTL: bit 9 of tap 10 in `lane_window` and the sequencer's reset bypass
-  (pin S of `u_reset_sequencer.u_bypass` stuck at 1; sign-off names the
-  shared `test_mode` net after one of its loads in lane 0's DFT). Both are
-  argued equivalent below, not proved.
 - The spare pool meets the patch of the exclusion with no margin on AND
   capacity at the worst point (32 of 32). A later patch of more ANDs in the
   same place would reach farther than 150 um for its spares.
@@ -146,6 +133,7 @@ fill must bring, and the items listed below.
   nets of every setup path at slow with under 1 ns of slack. With every other
   net's capacitance 10 % higher, the worst setup slack at slow is +0.223 ns
   for A and +0.070 ns for B; at 20 % it is +0.116 ns and -0.052 ns (run 17).
+  Release 1.1's figures at 10 % are in the target table (run 19).
   With no net kept clear, 10 % took A to -0.136 ns.
 - The kit's extra-rule deck did not finish on the whole die of either
   revision: both runs had gone on for over two hours on one core without a
@@ -158,11 +146,25 @@ fill must bring, and the items listed below.
   for 324 of its 43,669 compare points (multiplier products of the
   combiner); the rest is proved. The separate proof of each revision's
   routed netlist against the RTL is complete.
-- Four mutants survive and are equivalent by reasoning, not by proof: bit 9
-  of the captured tap 10 in `lane_window` flips an even number of times
-  before its only use; the sequencer's reset bypass acts while its outputs
-  are still ignored; the result buffer's next register reloads the value it
-  holds; the count walker's `cur_valid` is always cleared before it is read.
+- Four of sign-off's 30 mutants survive every bench case, the same four on
+  A's and A1's RTL: bit 9 of the captured tap 10 in `lane_window`, the
+  sequencer's reset bypass stuck at 1 (sign-off names the shared
+  `test_mode` net after one of its loads), the result buffer's next
+  register, and the count walker's `cur_valid` without reset. No bench can
+  catch them: `make mutant-proofs` proves each equal to the RTL by
+  k-induction, the walker at the ports of `sequencer` and the tap bit at
+  the ports of `corr_lane` with all inputs free, the result buffer at its
+  ports assuming that the BIST select comes only with flush, and the
+  bypass on the sequencer and its reset register assuming that the other
+  units hold their reset values up to the first cycle after release. Both
+  assumptions are proved on the whole design with the ring clock's
+  registers left free. One step of the bypass argument rests on reading,
+  not proof: `copy_allowed`, the only output that differs in that cycle,
+  has one load, which the ring's synchronized request (proved low then)
+  gates. The proofs start registers without reset alike in both copies,
+  take unknown values as 0, and give both copies the same SRAM read data
+  while checking that they drive each macro alike. `make
+  mutant-proofs-broken` shows a non-equivalent copy at each site failing.
 - `prb4` catches the decode-list mutant through a timing margin of about 85
   cycles measured on today's lane; a lane change of that size would need the
   case re-tuned.
@@ -198,7 +200,8 @@ runs each step.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-check, compares freshly generated bench cases with the committed ones,
-runs `signoff` on the lock, design, bench, mutants and coverage, validates
+runs `signoff` on the lock, design, bench, mutants and coverage, proves
+the surviving mutants equivalent (`make mutant-proofs`), validates
 the configurations of B, A1 and B1, runs the patched bench of A1 and B1 on
 the patched RTL and its new cases against release 1.0's RTL, places the
 design, checks its constraints,
