@@ -29,7 +29,7 @@ $(ECO_SRC)/stamp: $(ECO_STAMPS)/source.sha
 	@cp -r rtl model tb $(ECO_SRC)/
 	@cp -r tests/cases $(ECO_SRC)/tests/
 
-	# Leave out the mutant copies, which no bench reads
+# Leave out the mutant copies, which no bench reads
 	@rm -rf $(ECO_SRC)/tests/cases/mutants
 	@for patch in $(ECO_PATCHES); do \
 		patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch > $(ECO_LOGS)/patch_$$(basename $$patch .patch).log 2>&1 \
