@@ -27,8 +27,9 @@ checks, B, A1 and B1 30 each), with every figure as run 18 recorded it in
 stays signed off. Each figure below names the run that made it; the runs
 are described in `runs/`, whose records hold the report excerpts
 (`runs/19-release-1-1-signoff.rst`). Commits after 87cf1c6 add the mutant
-proofs and documents; they leave the RTL, the constraints, the layout
-scripts and the sign-off configurations as they are.
+proofs, documents and the patched bench's README hunks; they leave the
+RTL, the constraints, the layout scripts and the sign-off configurations
+as they are.
 
 | Target | Limit | A | B | A1 | B1 | Run |
 |---|---|---|---|---|---|---|
@@ -206,7 +207,8 @@ the configurations of B, A1 and B1, runs the patched bench of A1 and B1 on
 the patched RTL and its new cases against release 1.0's RTL, places the
 design, checks its constraints,
 floorplan and scan chains, proves the placed netlist equal to the RTL, and
-runs the early sign-off on the placed DEF.
+runs the early sign-off on the placed DEF. It took 15 minutes at commit
+8207cd9 on this project's machine, with other runs beside it.
 
 Every layout stage times the design with sign-off's parasitics: the
 extraction rules' wire resistance, the technology LEF's via resistance,
@@ -262,11 +264,11 @@ layers above and below them free.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench and the netlist benches |
 | `model/` | bit-exact reference model and bench case generator |
-| `tests/cases/` | generated bench cases |
+| `tests/cases/` | generated bench cases, and the mutant copies with the rules of their proofs (`mutants/`) |
 | `constraints/` | SDC by mode, revision B's in `constraints/revb/` |
 | `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views, fill and GDS scripts |
 | `make/` | make fragments for revision B, the spares, A1 and B1 and their checks, the patched bench, the views, the path reports and the kit's extra and density decks |
-| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; CI and sign-off steps; the parasitics scaler |
+| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; the mutant proofs; CI and sign-off steps; the parasitics scaler |
 | `tools/` | tool command lines, the synthesis script, the estimate hook and tool notes |
 | `signoff/` | sign-off configurations of the four revisions, locked limits, open items |
 | `runs/` | run table, run records and the sign-off record |
