@@ -279,9 +279,6 @@ Open items
 
 These items remain open, as the project's README lists them.
 
-* The kit's extra rules ran in tiles on the GDS of A1 and B1 and found
-  nothing. On release 1.1's A and B they have not been run.
-
 * TopMetal2 is at 0 % against the kit's global minimum of 25 % (rule
   TM2.c). Your TopMetal2 straps and fill over the block must bring it.
 * The fill's effect on timing is an estimate, as the section Density fill

@@ -123,7 +123,9 @@ the GDS of A1 and B1 built in run 18, whose DEF files equal run 19's.
 Both gave no marker in a tile's core. ``scripts/compare_gds.py`` with run
 18's GDS of A1 as the start and run 19's as the final found every layer
 the same, and so did the same comparison of B1, so the result holds for
-run 19's GDS.
+run 19's GDS. After the run, ``make drc-tiles-A`` and ``make drc-tiles-B``
+ran in its clone on run 19's GDS of A and B, side by side on 11 cores in
+about 80 minutes, and gave no marker either.
 
 .. code-block:: text
 
@@ -131,6 +133,10 @@ run 19's GDS.
    A1: drc: PASS, no marker
    B1: drc: sg13g2_maximal deck finished on 24 tiles, 34620 markers in the tiles' margins left out
    B1: drc: PASS, no marker
+   A: drc: sg13g2_maximal deck finished on 24 tiles, 33983 markers in the tiles' margins left out
+   A: drc: PASS, no marker
+   B: drc: sg13g2_maximal deck finished on 24 tiles, 34286 markers in the tiles' margins left out
+   B: drc: PASS, no marker
    A1 and B1, run 18 against run 19: compare gds: masks unchanged: Activ, Cont, DigiBnd, GatPoly, Metal1, Metal2, Metal3,
        Metal4, Metal5, NWell, Recog, SRAM, TEXT, TopMetal1, TopVia1, Via1, Via2, Via3, Via4, layer 235, pSD, prBoundary
 
@@ -157,5 +163,4 @@ Open
 
 * The AND capacity of the spare pool has no margin at the worst point (32
   of 32 within 150 um).
-* The kit's extra rules have not run in tiles on release 1.1's A and B.
 * The release 1.0 items of the README still apply.

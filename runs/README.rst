@@ -179,7 +179,7 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - A 55.1 %, B 55.3 %
    * - 19 release 1.1 from a clean checkout, at the release bars
-     - whole sign-off of A, B, A1 and B1 with ``--release``, own checks; extra rules in tiles on A1 and B1
+     - whole sign-off of A, B, A1 and B1 with ``--release``, own checks; extra rules in tiles on all four
      - A +0.224, B +0.170, A1 +0.221, B1 +0.140 (sign-off); fill estimated A +0.214, B +0.136, A1 +0.211, B1 +0.106
      - 0.000
      - A +0.067, B +0.023, A1 +0.067, B1 +0.023 (sign-off)

@@ -80,7 +80,7 @@ own checks of all four revisions; the hand-off views of all four, built
 by `make views` on run 18's layouts, whose checks they passed. Closed in
 run 19: the clean run at the release bars, SIGNOFF PASS on all four
 revisions with every own check passing. Closed after it: the kit's extra
-rules in tiles on A1's and B1's GDS, and proofs of the four surviving
+rules in tiles on the GDS of all four, and proofs of the four surviving
 mutants. Open: the items below, and release 1.0's open items, which still
 apply.
 
@@ -109,12 +109,12 @@ fill must bring, and the items listed below.
   check not applicable. `signoff lock` and each configuration's
   `--only lock` run passed in the working tree at commit c3ded1f, whose
   sign-off configurations are those of 87cf1c6.
-- The extra rules in tiles ran on A1's and B1's GDS from run 18, whose DEF
-  files equal run 19's, and found no marker (`make drc-tiles-A1`,
-  `drc-tiles-B1`). On release 1.1's A and B they have not been run; their
-  last run was run 17's, on release 1.0. The kit's density deck ran on A1
-  and B1 (run 18's layouts) and found only TM2.c; Metal1 stands 0.2 to 0.3
-  points over its 35 % minimum there.
+- The kit's extra rules ran in tiles on all four GDS of release 1.1 and
+  found no marker: on A and B from run 19 (`make drc-tiles-A`,
+  `drc-tiles-B`), and on A1 and B1 from run 18 (`make drc-tiles-A1`,
+  `drc-tiles-B1`), whose GDS compares equal with run 19's on every layer.
+  The kit's density deck ran on A1 and B1 (run 18's layouts) and found
+  only TM2.c; Metal1 stands 0.2 to 0.3 points over its 35 % minimum there.
 - With spares, the equivalence proof of a routed netlist had no answer in
   11 minutes; `make equivalence` now leaves the unused spares out of the
   copy that it proves (exact with `scan_en` held at 0). Sign-off's own
@@ -245,8 +245,9 @@ the worst path of each class on sign-off's parasitics, and
 but those of the nets that the fill keeps clear of. `make drc-full-A` and
 `drc-full-B` run the kit's density deck and its extra rules, which sign-off
 leaves out at this size, on each revision's GDS; the extra rules take hours
-on the whole die. `make drc-tiles-A` and `drc-tiles-B` run the extra rules
-in 450 um tiles side by side (about 50 minutes on nine cores).
+on the whole die. `make drc-tiles-A`, `drc-tiles-B`, `drc-tiles-A1` and
+`drc-tiles-B1` run the extra rules in 450 um tiles side by side (about 50
+minutes on nine cores for one revision).
 
 The GDS merge adds density fill (`flow/fill.py`) in the top cell: metal
 tiles 0.5 um from drawn metal on Metal1 to Metal5, 3 um from the straps on
