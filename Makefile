@@ -3,11 +3,17 @@
 include tools/tools.mk
 
 SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/pucch_detector.toml
+
+# Layout settings, and a derivative's own settings after them, which override theirs
+SETTINGS := flow/settings.tcl
+export FLOW_SETTINGS_EXTRA := $(abspath $(filter-out flow/settings.tcl,$(SETTINGS)))
 
 BUILD := build/flow
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
-RTL := rtl/pucch_pkg.sv $(filter-out rtl/pucch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RELEASE_RTL := rtl/pucch_pkg.sv $(filter-out rtl/pucch_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL := $(RELEASE_RTL)
 SYNTH_NETLIST := $(BUILD)/synth/pucch_detector.v
 NETLIST ?= $(SYNTH_NETLIST)
 FLOORPLAN := $(BUILD)/floorplan/floorplan.odb
@@ -57,7 +63,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@grep -E '^(synthesis|Note: \[FLOW-040\])' $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, pins and power grid
-$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc flow/settings.tcl flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl $(RC_HOOK) FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl $(RC_HOOK) FORCE
 	$(call stamp,$(PNR))
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha
@@ -67,7 +73,7 @@ $(FLOORPLAN): $(STAMPS)/floorplan.sha
 	@grep -E '^floorplan:' $(LOGS)/floorplan.log
 
 # Global placement and scan stitching
-$(STAMPS)/place.sha: $(FLOORPLAN) constraints/func.sdc flow/settings.tcl flow/rc.tcl $(RC_HOOK) flow/place.tcl flow/scan_stitch.tcl FORCE
+$(STAMPS)/place.sha: $(FLOORPLAN) constraints/func.sdc $(SETTINGS) flow/rc.tcl $(RC_HOOK) flow/place.tcl flow/scan_stitch.tcl FORCE
 	$(call stamp,$(PNR))
 
 $(PLACED): $(STAMPS)/place.sha
@@ -77,7 +83,7 @@ $(PLACED): $(STAMPS)/place.sha
 	@grep -E '^(place|scan stitch):|^Design area' $(LOGS)/place.log
 
 # Picture of the placed layout
-$(STAMPS)/image.sha: $(PLACED) flow/settings.tcl flow/image.tcl FORCE
+$(STAMPS)/image.sha: $(PLACED) $(SETTINGS) flow/image.tcl FORCE
 	$(call stamp,$(IMAGE))
 
 $(IMAGE_FILE): $(STAMPS)/image.sha
@@ -90,10 +96,10 @@ $(IMAGE_FILE): $(STAMPS)/image.sha
 
 # Floorplan and scan targets of the placed design
 check-floorplan: $(PLACED)
-	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(BUILD)/place/place.def $(addprefix --settings ,$(SETTINGS))
 
 # Clock tree
-$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/clock_tree.tcl flow/cts.tcl FORCE
+$(STAMPS)/cts.sha: $(PLACED) constraints/func.sdc $(SETTINGS) flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/clock_tree.tcl flow/cts.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT) $(CTS_OPTIONS))
 
 $(CLOCKED): $(STAMPS)/cts.sha
@@ -103,7 +109,7 @@ $(CLOCKED): $(STAMPS)/cts.sha
 	@grep -E '^cts:|^Design area' $(LOGS)/cts.log
 
 # Setup and hold repair at both corners
-$(STAMPS)/repair.sha: $(CLOCKED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/repair.tcl FORCE
+$(STAMPS)/repair.sha: $(CLOCKED) constraints/func.sdc $(SETTINGS) flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/repair.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(REPAIRED): $(STAMPS)/repair.sha
@@ -113,7 +119,7 @@ $(REPAIRED): $(STAMPS)/repair.sha
 	@grep -E '^repair:|^Design area' $(LOGS)/repair.log
 
 # Global and detailed routing
-$(STAMPS)/route.sha: $(REPAIRED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/route.tcl FORCE
+$(STAMPS)/route.sha: $(REPAIRED) constraints/func.sdc $(SETTINGS) flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/route.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(ROUTED): $(STAMPS)/route.sha
@@ -123,7 +129,7 @@ $(ROUTED): $(STAMPS)/route.sha
 	@grep -E '^route:|^Design area' $(LOGS)/route.log
 
 # Fill, final views and routed timing
-$(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/finish.tcl FORCE
+$(STAMPS)/finish.sha: $(ROUTED) constraints/func.sdc $(SETTINGS) flow/corners.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/finish.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
 $(FINISHED): $(STAMPS)/finish.sha
@@ -152,7 +158,7 @@ endef
 
 # Nets of the final layout's setup paths that fill keeps clear of
 FILL_NETS := $(BUILD)/final/fill_nets.txt
-$(STAMPS)/fill-nets.sha: $(FINAL) constraints/func.sdc flow/settings.tcl flow/corners.tcl flow/timing.tcl flow/rc.tcl \
+$(STAMPS)/fill-nets.sha: $(FINAL) constraints/func.sdc $(SETTINGS) flow/corners.tcl flow/timing.tcl flow/rc.tcl \
 	$(RC_HOOK) flow/fill_nets.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
@@ -169,7 +175,7 @@ $(GDS_FILE): $(STAMPS)/gds.sha
 	$(call merge_gds,$(FINAL),$@,$(LOGS)/gds.log,$(FILL_NETS))
 
 # Picture of the routed layout
-$(STAMPS)/routed-image.sha: $(FINAL) flow/settings.tcl flow/image.tcl FORCE
+$(STAMPS)/routed-image.sha: $(FINAL) $(SETTINGS) flow/image.tcl FORCE
 	$(call stamp,$(IMAGE))
 
 $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
@@ -186,14 +192,14 @@ $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
 # pass's input through the folder view, whose links give it the layout under its [files] pattern.
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
-ECO_INPUTS := constraints/func.sdc flow/settings.tcl flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/eco.tcl signoff/pucch_detector.toml
+ECO_INPUTS := constraints/func.sdc $(SETTINGS) flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/eco.tcl $(SIGNOFF_CONFIG)
 
 # One pass (name, input folder with final.odb and final.def, output folder)
 define eco_pass
 	@mkdir -p $(3)/view $(LOGS)
 	@ln -sfn ../../$(notdir $(2)) $(3)/view/final
 	@ln -sfn ../../synth $(3)/view/synth
-	$(SIGNOFF) run signoff/pucch_detector.toml -D flow=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
 		> $(LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(LOGS)/$(1)_parasitics.log; exit 1; }
 	@grep -E '^(PASS|FAIL) ' $(LOGS)/$(1)_parasitics.log
 	FLOW_IN=$(2)/final.odb FLOW_SPEF_DIR=$(3)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(3) \
@@ -218,10 +224,10 @@ $(FINAL): $(STAMPS)/eco2.sha
 
 # Netlist checks, which take the netlist as it stands and never run the flow
 CHECKS := build/checks
-CHECK_NETLIST ?= build/flow/final/final.v
+CHECK_NETLIST ?= $(BUILD)/final/final.v
 PLACED_NETLIST := $(CHECKS)/place.v
 SCAN_REPORT ?= $(BUILD)/place/scan_chains.txt
-EQUIVALENCE_DIR = $(realpath build)/checks/equivalence
+EQUIVALENCE_DIR = $(realpath build)/$(patsubst build/%,%,$(CHECKS))/equivalence
 EQUIVALENCE_RTL_DIR ?= rtl
 EQUIVALENCE_RTL = $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv $(filter-out $(EQUIVALENCE_RTL_DIR)/pucch_pkg.sv,$(sort $(wildcard $(EQUIVALENCE_RTL_DIR)/*.sv)))
 .PHONY: placed-netlist scan-flush scan-flush-broken four-state four-state-broken equivalence equivalence-broken
@@ -341,3 +347,6 @@ include make/eco_checks.mk
 
 # Proofs of the mutants that survive every bench case
 include make/mutants.mk
+
+# Two-lane derivative
+include make/derivative.mk

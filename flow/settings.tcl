@@ -112,3 +112,10 @@ set route_slew_margin_pct 40
 # Detailed routing and fill
 set antenna_diode sg13g2_antennanp
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a derivative, which override those above
+if {[info exists ::env(FLOW_SETTINGS_EXTRA)]} {
+    foreach extra $::env(FLOW_SETTINGS_EXTRA) {
+        source $extra
+    }
+}

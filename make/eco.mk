@@ -5,9 +5,9 @@ ECO_STAMPS := $(ECO)/stamps
 ECO_LOGS := $(ECO)/logs
 ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch eco/bench.patch
-ECO_SOURCES := $(RTL) $(sort $(wildcard model/*.py)) $(sort $(wildcard tb/*.sv tb/*.rst)) \
+ECO_SOURCES := $(RELEASE_RTL) $(sort $(wildcard model/*.py)) $(sort $(wildcard tb/*.sv tb/*.rst)) \
 	$(sort $(shell find tests/cases -path tests/cases/mutants -prune -o -type f -print 2>/dev/null))
-ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RELEASE_RTL))
 ECO_NETLIST := $(ECO)/synth/pucch_detector.v
 ECO_LIBERTY := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	$(foreach master,RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist,\

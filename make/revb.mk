@@ -9,9 +9,11 @@ REVB_ECO2 := $(REVB)/eco2
 REVB_FINAL := $(REVB)/final
 REVB_SDC := constraints/revb/func.sdc
 REVB_SHIFT_SDC := constraints/revb/shift.sdc
-REVB_INPUTS := $(REVB_SDC) $(REVB_SHIFT_SDC) constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/timing.tcl \
-	flow/rc.tcl flow/eco_revb.tcl signoff/pucch_detector_revb.toml signoff/pucch_detector.limits.toml
-REVB_CHECKS := build/checks/revb
+REVB_CONFIG := signoff/pucch_detector_revb.toml
+REVB_LIMITS := signoff/pucch_detector.limits.toml
+REVB_INPUTS := $(REVB_SDC) $(REVB_SHIFT_SDC) constraints/func.sdc constraints/shift.sdc $(SETTINGS) flow/timing.tcl \
+	flow/rc.tcl flow/eco_revb.tcl $(REVB_CONFIG) $(REVB_LIMITS)
+REVB_CHECKS := $(CHECKS)/revb
 
 .PHONY: revb check-revb check-revb-broken check-revb-floorplan check-revb-floorplan-broken check-revb-place check-revb-place-broken \
 	scan-flush-revb scan-flush-revb-broken four-state-revb four-state-revb-broken equivalence-revb equivalence-revb-broken
@@ -23,7 +25,7 @@ revb: $(REVB_FINAL)/final.gds
 define revb_pass
 	@mkdir -p $(3)/view $(REVB_LOGS)
 	@ln -sfn $$(realpath --relative-to=$(3)/view $(2)) $(3)/view/final
-	$(SIGNOFF) run signoff/pucch_detector_revb.toml -D revb=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
+	$(SIGNOFF) run $(REVB_CONFIG) -D revb=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
 		> $(REVB_LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(REVB_LOGS)/$(1)_parasitics.log; exit 1; }
 	@grep -E '^(PASS|FAIL) ' $(REVB_LOGS)/$(1)_parasitics.log
 	FLOW_IN=$(2)/final.odb FLOW_SPEF_DIR=$(3)/signoff/parasitics FLOW_SDC=$(REVB_SDC) FLOW_SHIFT_SDC=$(REVB_SHIFT_SDC) FLOW_OUT=$(3) \
@@ -49,7 +51,7 @@ $(REVB_FINAL)/final.def: $(REVB_STAMPS)/eco2.sha
 	@for view in odb v def; do cp $(REVB_ECO2)/final.$$view $(@D)/final.$$view; done
 
 # Nets of revision B's setup paths that fill keeps clear of
-$(REVB_STAMPS)/fill-nets.sha: $(REVB_FINAL)/final.def $(REVB_SDC) constraints/func.sdc flow/settings.tcl flow/corners.tcl \
+$(REVB_STAMPS)/fill-nets.sha: $(REVB_FINAL)/final.def $(REVB_SDC) constraints/func.sdc $(SETTINGS) flow/corners.tcl \
 	flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/fill_nets.tcl FORCE
 	$(call stamp,$(PNR_LAYOUT))
 
@@ -83,14 +85,14 @@ check-revb-broken:
 
 # Floorplan of revision B's layout
 check-revb-floorplan:
-	python3 scripts/check_floorplan.py --def $(REVB_FINAL)/final.def --settings flow/settings.tcl
+	python3 scripts/check_floorplan.py --def $(REVB_FINAL)/final.def $(addprefix --settings ,$(SETTINGS))
 
 # The floorplan check must fail with the first grid bank flipped
 check-revb-floorplan-broken:
 	@mkdir -p $(REVB_CHECKS)
 	@sed -E '0,/( RM_IHPSG13_1P_512x32_c2_bm_bist \+ FIXED \( [0-9]+ [0-9]+ \)) FS ;/s//\1 N ;/' \
 		$(REVB_FINAL)/final.def > $(REVB_CHECKS)/flipped_bank.def
-	@if python3 scripts/check_floorplan.py --def $(REVB_CHECKS)/flipped_bank.def --settings flow/settings.tcl \
+	@if python3 scripts/check_floorplan.py --def $(REVB_CHECKS)/flipped_bank.def $(addprefix --settings ,$(SETTINGS)) \
 		> $(REVB_CHECKS)/floorplan_broken.log 2>&1; then \
 		echo "check-revb-floorplan-broken: FAIL, the flipped bank went unnoticed"; exit 1; fi
 	@grep -q '^FAIL .*antenna' $(REVB_CHECKS)/floorplan_broken.log || { echo "check-revb-floorplan-broken: FAIL, the bank not named"; exit 1; }

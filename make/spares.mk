@@ -12,13 +12,13 @@ $(STAMPS)/place.sha: flow/spares.tcl scripts/spare_sites.py
 # Spares of each function within reach of every point of the logic
 check-spares:
 	@test -f $(SPARES_DEF) || { echo "check-spares: FAIL, $(SPARES_DEF) is missing"; exit 1; }
-	python3 -B scripts/check_spares.py --def $(SPARES_DEF) --settings flow/settings.tcl
+	python3 -B scripts/check_spares.py --def $(SPARES_DEF) $(addprefix --settings ,$(SETTINGS))
 
 # The check must fail where the groups of a box are taken out of a copy of the layout
 check-spares-broken:
 	@test -f $(SPARES_DEF) || { echo "check-spares-broken: FAIL, $(SPARES_DEF) is missing"; exit 1; }
 	@mkdir -p $(SPARES_CHECKS)
-	@if python3 -B scripts/check_spares.py --def $(SPARES_DEF) --settings flow/settings.tcl --break-box $(SPARES_BREAK_BOX) \
+	@if python3 -B scripts/check_spares.py --def $(SPARES_DEF) $(addprefix --settings ,$(SETTINGS)) --break-box $(SPARES_BREAK_BOX) \
 		--broken-def $(SPARES_CHECKS)/broken.def > $(SPARES_CHECKS)/broken.log 2>&1; then \
 		cat $(SPARES_CHECKS)/broken.log; echo "check-spares-broken: FAIL, the removed groups went unnoticed"; exit 1; fi
 	@cat $(SPARES_CHECKS)/broken.log

@@ -24,9 +24,10 @@ class Report:
         return ok
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    lines = [line for path in ([paths] if isinstance(paths, str) else paths) for line in open(path)]
+    for line in lines:
         match = re.match(r"^set (\w+) (.+?)\s*$", line)
         if match:
             value = match.group(2)
@@ -156,12 +157,12 @@ def natural(name):
 def main():
     parser = argparse.ArgumentParser(description="Hold a placed design to the floorplan and scan targets")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, later ones overriding")
     parser.add_argument("--limits", default="signoff/pucch_detector.limits.toml")
     args = parser.parse_args()
     report = Report()
 
-    print(f"check_floorplan: reading {args.settings}, {args.limits} and {args.def_file}", flush=True)
+    print(f"check_floorplan: reading {' and '.join(args.settings)}, {args.limits} and {args.def_file}", flush=True)
     settings = read_settings(args.settings)
     limits = tomllib.load(open(args.limits, "rb"))
     kit = os.path.join(os.environ["PDK_ROOT"], "ihp-sg13g2", "libs.ref")
@@ -250,7 +251,7 @@ def main():
         report.check(upper_bottom >= lower_top - 0.01, "upper spine half above the lower half")
         west = min(boxes[n][0] for n in spine) - core[0]
         east = max(boxes[n][2] for n in spine) - core[0]
-        report.check(abs(west - float(settings["spine_west_um"])) <= 10 and abs(east - 2070) <= 20,
+        report.check(abs(west - float(settings["spine_west_um"])) <= 10 and abs(east - float(settings.get("spine_east_um", 2070))) <= 20,
                      f"spine from {west:.0f} to {east:.0f} um")
         south_top = max(boxes[n][3] for n in banks[:4])
         north_bottom = min(boxes[n][1] for n in banks[4:])

@@ -62,7 +62,7 @@ def break_copy(source, target, box):
 def main():
     parser = argparse.ArgumentParser(description="Hold the spare cells of a placed or final layout to the reach rule")
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, later ones overriding")
     parser.add_argument("--break-box", help="x1,y1,x2,y2 in um: check a copy of the DEF without the groups in this box")
     parser.add_argument("--broken-def", help="where the copy goes")
     args = parser.parse_args()
@@ -88,7 +88,7 @@ def main():
             print("check_spares: FAIL, no group lies in the box to remove", flush=True)
             return 1
         def_file = args.broken_def
-    print(f"check_spares: reading {args.settings} and {def_file}", flush=True)
+    print(f"check_spares: reading {" and ".join(args.settings)} and {def_file}", flush=True)
     design = read_def(def_file)
     components = design["components"]
     unknown = sorted({c["master"] for c in components.values()} - set(masters))
