@@ -350,3 +350,6 @@ include make/mutants.mk
 
 # Two-lane derivative
 include make/derivative.mk
+
+# Bench of the two-lane derivative on its own runs
+include make/derivative_bench.mk
