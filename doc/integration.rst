@@ -4,7 +4,7 @@ PUCCH detector integration guide
 ``pucch_detector`` is a flat hard block in IHP SG13G2 that detects the LTE
 PUCCH of a four-antenna small cell at 122.88 MHz. Its die is 2,659.20 x
 1,780.38 um, with the long side east-west, and it holds 14 SRAMs and about
-84,000 routed instances (run 14). This guide tells you where to place it,
+82,800 routed instances in revision A (run 19). This guide tells you where to place it,
 how to join its pins, supplies, clocks and resets, and which views you
 receive. The interface specification gives the ports and protocols, and the
 specification gives the function. It comes in two revisions, A and B, with
@@ -74,9 +74,9 @@ IR drop
 
 The specification allows a static drop of 3 % per rail, shared between the
 chip's grid and the block's. Revision A's sign-off measured the drop inside
-the block at the workload's power (69.5 mW at the typical corner), with each
-net fed at its TopMetal1 pins, and found 0.043 % on ``VDD`` and 0.041 % on
-``VSS`` (run 16). Your grid may therefore drop up to about 2.95 % on each
+the block at the workload's power (72.5 mW at the typical corner), with each
+net fed at its TopMetal1 pins, and found 0.054 % on ``VDD`` and 0.037 % on
+``VSS`` (run 19). Your grid may therefore drop up to about 2.94 % on each
 rail from the pads to the block's TopMetal1 pins. Dynamic drop was not
 analysed.
 
@@ -84,15 +84,15 @@ Clocks
 ------
 
 ============  =============================  ==============  ================================  ================================
-Clock         Functional mode                Shift mode      Insertion at slow (run 14)        Insertion at fast (run 14)
+Clock         Functional mode                Shift mode      Insertion at slow (run 19)        Insertion at fast (run 19)
 ============  =============================  ==============  ================================  ================================
-``clk_core``  8.138 ns (122.88 MHz)          40 ns (25 MHz)  2.223 to 2.586 ns, mean 2.431 ns  0.959 to 1.125 ns, mean 1.059 ns
-``ring_clk``  20 ns (50 MHz), asynchronous   40 ns (25 MHz)  1.852 to 1.896 ns, mean 1.862 ns  0.803 to 0.824 ns, mean 0.812 ns
+``clk_core``  8.138 ns (122.88 MHz)          40 ns (25 MHz)  2.222 to 2.564 ns, mean 2.370 ns  0.962 to 1.101 ns, mean 1.034 ns
+``ring_clk``  20 ns (50 MHz), asynchronous   40 ns (25 MHz)  1.955 to 2.025 ns, mean 1.965 ns  0.829 to 0.878 ns, mean 0.842 ns
 ============  =============================  ==============  ================================  ================================
 
 Insertion runs from the block's clock pin to the clock pins of its
-registers and SRAMs, as ``make measure`` gave it on run 14's layout, which
-the signed-off run rebuilt unchanged. The trunk of each clock runs from a
+registers and SRAMs, as ``make measure`` gives it on revision A's layout of
+run 19. The clock tree is the same in all four revisions. The trunk of each clock runs from a
 root beside its pin on the south edge round the east end of the SRAM band,
 and the SRAM clock pins lead the registers by about 0.4 ns by design (the
 specification, section Clock tree).
@@ -109,9 +109,9 @@ input it is the time from the clock edge to the pin, and for an output the
 time from the pin to the next clock edge. Each budget counts from the mean
 arrival of the port's clock at the block's registers, not from the clock
 pin. So clock your neighbours' registers when the clock reaches the
-block's registers on average, 2.431 ns after it reaches the block's
-``clk_core`` pin at slow (run 14), and the budgets below are yours. The
-block's port registers sit within 0.08 ns of that mean at slow (run 14,
+block's registers on average, 2.370 ns after it reaches the block's
+``clk_core`` pin at slow (run 19), and the budgets below are yours. The
+block's port registers sit within 0.09 ns of that mean at slow (run 19,
 sign-off clocks, against a bound of 0.5 ns).
 
 =====  ============  ==============  ===============================================
@@ -162,8 +162,8 @@ Scan and BIST
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6
 hold the ``clk_core`` flip-flops and chain 7 the ``ring_clk`` ones. In both
-revisions chains 0 to 6 hold 1,909 flip-flops each and chain 7 holds 262
-(run 16, scan flush). The
+revisions chains 0 to 6 hold 1,960 or 1,961 flip-flops each, the spare
+flip-flops among them, and chain 7 holds 262 (run 19, scan flush). The
 chains are stitched during placement, so take their order from the netlist
 of the revision that you test. For scan shift, set ``test_mode`` and
 ``scan_en`` high and run both clocks at up to 25 MHz. ``test_mode`` opens
@@ -216,8 +216,9 @@ from the wires of every net on a setup path at slow with under 1 ns of
 slack, and it leaves the layers above and below those wires free. Sign-off
 extracts no fill, so its effect on timing is an estimate. With the
 capacitance of every other net 10 % higher, the worst setup slack at slow
-is +0.223 ns for revision A and +0.070 ns for B, against +0.232 ns and
-+0.085 ns without fill (run 17).
+is +0.214 ns for revision A and +0.136 ns for B, against +0.224 ns and
++0.170 ns without fill (run 19's layouts). A1 and B1 give +0.211 ns and
++0.106 ns, against +0.221 ns and +0.140 ns.
 
 Revisions A and B
 -----------------
@@ -237,10 +238,10 @@ Made by                              the whole flow, RTL to GDS  an ECO that add
 The RTL, the clock tree, the outline, the pins and the SRAM placement are
 frozen between the two. Both revisions have the same pins in the same
 order, so one floorplan slot serves either, but take each revision's
-netlist, parasitics and timing models from its own views. B's ECO added
-1,292 cells and resized 558, 2.4 % of A's instances, and B's port timing
-differs from A's only through those cells (run 15). B's utilization is
-55.1 % against A's 54.7 %.
+netlist, parasitics and timing models from its own views. B's ECO
+touched 1,044 instances, 1.26 % of A's 82,811, and B's port timing
+differs from A's only through those cells (run 19, ``make check-revb``).
+B's utilization is 55.3 % against A's 55.1 %.
 
 Revisions A1 and B1
 -------------------
