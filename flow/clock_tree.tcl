@@ -170,7 +170,7 @@ proc lay_trunk {name from to input_net} {
     } elseif {[segment_clear $x1 $y1 $x1 $y2] && [segment_clear $x1 $y2 $x2 $y2]} {
         set corner [list $x1 $y2]
     } else {
-        error "cts: no L-shaped way round the macros from ($x1, $y1) to ($x2, $y2) for $name"
+        return [lay_trunk_around $name $from $to $input_net]
     }
     lassign $corner corner_x corner_y
     set first [expr {abs($corner_x - $x1) + abs($corner_y - $y1)}]
@@ -193,6 +193,49 @@ proc lay_trunk {name from to input_net} {
     }
     set ::trunk_start [lindex $::trunk_buffers $first_buffer]
     puts [format "cts: trunk %s, %.0f um with %d buffers" $name $length $count]
+    return $net
+}
+
+# Lay a trunk along three legs, out to a line beside the band, along it and back, where no L misses the macros
+# Loads beside the west end of the band, within its height, lie behind it from the junction on either L.
+proc lay_trunk_around {name from to input_net} {
+    global trunk_buffer_cell trunk_step_um band_south band_north macro_halo_um
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set routes {}
+    foreach line [list [expr {$band_south - $macro_halo_um - 2.0}] [expr {$band_north + $macro_halo_um + 2.0}]] {
+        if {[segment_clear $x1 $y1 $x1 $line] && [segment_clear $x1 $line $x2 $line] && [segment_clear $x2 $line $x2 $y2]} {
+            set length [expr {abs($line - $y1) + abs($x2 - $x1) + abs($y2 - $line)}]
+            lappend routes [list $length $line]
+        }
+    }
+    if {[llength $routes] == 0} {
+        error "cts: no way round the macros from ($x1, $y1) to ($x2, $y2) for $name"
+    }
+    lassign [lindex [lsort -real -index 0 $routes] 0] length line
+    set points [list [list $x1 $y1] [list $x1 $line] [list $x2 $line] [list $x2 $y2]]
+    set count [expr {max(1, int(ceil($length / $trunk_step_um)))}]
+    set net $input_net
+    set first_buffer [llength $::trunk_buffers]
+    for {set step 1} {$step <= $count} {incr step} {
+        set along [expr {$length * $step / $count}]
+        set start 0.0
+        foreach from_point [lrange $points 0 end-1] to_point [lrange $points 1 end] {
+            lassign $from_point ax ay
+            lassign $to_point bx by
+            set leg [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$along <= $start + $leg || $to_point eq [lindex $points end]} {
+                set share [expr {$leg > 0 ? min(1.0, ($along - $start) / $leg) : 1.0}]
+                set x [expr {$ax + ($bx - $ax) * $share}]
+                set y [expr {$ay + ($by - $ay) * $share}]
+                break
+            }
+            set start [expr {$start + $leg}]
+        }
+        set net [trunk_buffer ${name}_$step $trunk_buffer_cell $x $y $net]
+    }
+    set ::trunk_start [lindex $::trunk_buffers $first_buffer]
+    puts [format "cts: trunk %s, %.0f um with %d buffers, round the band at y = %.0f" $name $length $count $line]
     return $net
 }
 

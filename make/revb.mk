@@ -122,4 +122,4 @@ check-revb-place-broken:
 # Scan flush, reset from unknown state and equivalence with the unchanged RTL, on revision B's routed netlist
 scan-flush-revb scan-flush-revb-broken four-state-revb four-state-revb-broken equivalence-revb equivalence-revb-broken:
 	@$(MAKE) --no-print-directory $(patsubst %-revb,%,$(patsubst %-revb-broken,%-broken,$@)) CHECK_NETLIST=$(REVB_FINAL)/final.v \
-		CHECKS=$(REVB_CHECKS) EQUIVALENCE_DIR=$(realpath build)/checks/revb/equivalence
+		CHECKS=$(REVB_CHECKS) EQUIVALENCE_DIR=$(realpath build)/$(patsubst build/%,%,$(REVB_CHECKS))/equivalence
