@@ -192,17 +192,20 @@ $(ROUTED_IMAGE): $(STAMPS)/routed-image.sha
 # pass's input through the folder view, whose links give it the layout under its [files] pattern.
 ECO1 := $(BUILD)/eco1
 ECO2 := $(BUILD)/eco2
-ECO_INPUTS := constraints/func.sdc $(SETTINGS) flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/eco.tcl $(SIGNOFF_CONFIG)
+ECO_INPUTS := constraints/func.sdc $(SETTINGS) flow/timing.tcl flow/rc.tcl $(RC_HOOK) flow/eco.tcl scripts/open_nets.py $(SIGNOFF_CONFIG)
 
 # One pass (name, input folder with final.odb and final.def, output folder)
+# Nets that sign-off's extraction leaves open, and nothing else, pass to the ECO, which routes them again.
 define eco_pass
 	@mkdir -p $(3)/view $(LOGS)
 	@ln -sfn ../../$(notdir $(2)) $(3)/view/final
 	@ln -sfn ../../synth $(3)/view/synth
+	@rm -f $(3)/open_nets.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D flow=$(patsubst build/%,%,$(3))/view --only parasitics --out $(3)/signoff \
-		> $(LOGS)/$(1)_parasitics.log 2>&1 || { tail -20 $(LOGS)/$(1)_parasitics.log; exit 1; }
+		> $(LOGS)/$(1)_parasitics.log 2>&1 || python3 -B scripts/open_nets.py $(LOGS)/$(1)_parasitics.log > $(3)/open_nets.txt \
+		|| { tail -20 $(LOGS)/$(1)_parasitics.log; exit 1; }
 	@grep -E '^(PASS|FAIL) ' $(LOGS)/$(1)_parasitics.log
-	FLOW_IN=$(2)/final.odb FLOW_SPEF_DIR=$(3)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(3) \
+	FLOW_IN=$(2)/final.odb FLOW_SPEF_DIR=$(3)/signoff/parasitics FLOW_SDC=constraints/func.sdc FLOW_OUT=$(3) FLOW_OPEN_NETS=$(3)/open_nets.txt \
 		$(PNR_LAYOUT) -log $(LOGS)/$(1).log flow/eco.tcl > /dev/null 2>&1 || { tail -20 $(LOGS)/$(1).log; exit 1; }
 	@grep -E '^eco: (final|[0-9]+ cells|[0-9]+ router|buffer)|^Design area' $(LOGS)/$(1).log
 	@for view in odb v spef def; do cp $(3)/eco.$$view $(3)/final.$$view; done

@@ -297,6 +297,17 @@ foreach {layer adjustment} $routing_adjustments {
 set detail_options [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -output_drc $out_dir/route_drc.rpt -verbose 1]
 
+# Route again the nets that sign-off's extraction found open, in the first round
+# A spare group's shared tie net came out of sign-off's extraction with one pin on a node of its own, although its
+# wires join that pin in the layout.
+set open_nets {}
+if {[info exists ::env(FLOW_OPEN_NETS)] && [file exists $::env(FLOW_OPEN_NETS)]} {
+    set channel [open $::env(FLOW_OPEN_NETS)]
+    set open_nets [string trim [read $channel]]
+    close $channel
+}
+puts "eco: [llength $open_nets] nets open in sign-off's extraction, to route again: $open_nets"
+
 # Repair, legalize and route in rounds, each on the extraction of the round before
 # The first round repairs on sign-off's parasitics. The new wires are only estimated there, and those that detour
 # round the SRAMs extract much slower than their estimate, so the next round repairs them on their real wires.
@@ -307,6 +318,11 @@ set hold_cells {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
     set places_before [cell_places]
     set pins_before [net_pins]
+    if {$round == 1} {
+        foreach name $open_nets {
+            dict unset pins_before $name
+        }
+    }
     global_route -start_incremental
     if {$round == 1} {
         buffer_input_ports
@@ -438,7 +454,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
     # Legalize the new, resized and moved cells, with all others locked
     set changed [changed_cells $places_before]
-    if {[dict size $changed] == 0} {
+    if {[dict size $changed] == 0 && ($round > 1 || [llength $open_nets] == 0)} {
         global_route -end_incremental
         puts "eco: round $round: nothing changed"
         break
