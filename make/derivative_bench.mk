@@ -7,7 +7,7 @@ TWO_LANE_CASES := worst_page prb4_2l late_list
 TWO_LANE_BROKEN_RTL := $(TWO_LANE_BENCH)/broken/rtl
 VERILATOR ?= verilator
 
-.PHONY: two-lane-bench two-lane-bench-broken
+.PHONY: two-lane-bench two-lane-bench-broken two-lane-trace
 
 # The worst page must meet the derivative's limits, and every run must pass
 two-lane-bench:
@@ -30,3 +30,9 @@ two-lane-bench-broken:
 	@grep -q '^two-lane bench: worst_page: .* above the limit' $(TWO_LANE_BENCH)/broken.log || \
 		{ echo "two-lane-bench-broken: FAIL, the check did not fail on the worst page's figures"; exit 1; }
 	@echo "two-lane-bench-broken: PASS, the check fails on the unchanged two-lane RTL"
+
+# Trace the workload with the two-lane monitor bound in and print the tail of each slot
+TWO_LANE_TRACE_CASES ?= workload
+two-lane-trace:
+	python3 -B scripts/trace_two_lane.py --design $(TWO_LANE_DESIGN) --out build/two_lane_trace \
+		--simulator '$(VERILATOR) --threads 1' --jobs $(THREADS) $(TWO_LANE_TRACE_CASES)

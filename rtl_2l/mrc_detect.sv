@@ -41,7 +41,15 @@ module mrc_detect #(
   input  logic [2:0]          dl_prb,
   input  logic [19:0]         dl_scr,
   output logic                dec_busy,
+  input  logic [LANES-1:0]    done_valid,
+  input  logic [3*LANES-1:0]  done_prb,
+  input  logic [2*LANES-1:0]  done_ant,
+  input  logic [3:0]          store_we,
+  input  logic [3:0]          store_full,
+  input  logic [31:0]         store_addr,
+  input  logic [191:0]        store_data,
   output logic                rd_req,
+  output logic [3:0]          rd_mask,
   output logic [7:0]          rd_addr,
   input  logic                rd_grant,
   input  logic [4*48-1:0]     rd_data,
@@ -97,7 +105,15 @@ module mrc_detect #(
   logic               entry_b1 [DEPTH];
   logic [25:0]        entry_energy [DEPTH];
   logic [191:0]       entry_data [DEPTH];
-  logic [DEPTH-1:0]   entry_loaded;
+  logic [3:0]         entry_loaded [DEPTH];
+  logic [DEPTH-1:0]   entry_live;
+  logic [3:0]         entry_capture [DEPTH];
+
+  // Antennas of each PRB in the stores
+  logic [3:0]         prb_landed [PRBS];
+  logic [3:0]         issue_landed;
+  logic [3:0]         issue_mask;
+  logic               issue;
 
   // Threshold products
   logic [44:0]        threshold_product [2];
@@ -133,7 +149,9 @@ module mrc_detect #(
   logic               read_granted;
   logic               data_valid;
   logic [SLOT_BITS-1:0] return_slot [2];
+  logic [3:0]         return_mask [2];
   logic               return_f1;
+  logic [3:0]         return_parts;
   logic               feed_ready;
   logic               feed;
   logic [1:0]         feed_wait;
@@ -213,6 +231,7 @@ module mrc_detect #(
 
   // Gate the clock while idle
   assign core_enable = flush || f1_valid || dec_start || slot_start || noise_update || !queue_empty || ahead_valid || threshold_busy
+                    || (|done_valid)
                     || (decode_state != DECODE_IDLE) || (flush_guard != 3'd0);
 
   clock_gate u_clock_gate (
@@ -248,10 +267,16 @@ module mrc_detect #(
       entry_index[alloc_pointer[SLOT_BITS-1:0]] <= f1_index;
       entry_tag[alloc_pointer[SLOT_BITS-1:0]] <= f1_tag;
     end
-    if (data_valid && return_f1) begin
-      entry_data[return_slot[1]] <= rd_data;
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        if (entry_capture[slot][antenna]) begin
+          entry_data[slot][48*antenna +: 48] <= store_data[48*antenna +: 48];
+        end else if (data_valid && return_f1 && (return_slot[1] == SLOT_BITS'(slot)) && return_mask[1][antenna]) begin
+          entry_data[slot][48*antenna +: 48] <= rd_data[48*antenna +: 48];
+        end
+      end
     end
-    if (f1_request && rd_grant) begin
+    if (issue) begin
       entry_select[issue_slot] <= threshold_select;
     end
     if (sum_valid && (decode_state == DECODE_IDLE)) begin
@@ -269,19 +294,25 @@ module mrc_detect #(
       feed_pointer <= '0;
       decide_pointer <= '0;
       retire_pointer <= '0;
-      entry_loaded <= '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entry_loaded[slot] <= '0;
+      end
+      entry_live <= '0;
     end else if (flush) begin
       alloc_pointer <= '0;
       issue_pointer <= '0;
       feed_pointer <= '0;
       decide_pointer <= '0;
       retire_pointer <= '0;
-      entry_loaded <= '0;
+      for (int slot = 0; slot < DEPTH; slot++) begin
+        entry_loaded[slot] <= '0;
+      end
+      entry_live <= '0;
     end else begin
       if (f1_valid && f1_ready) begin
         alloc_pointer <= alloc_pointer + 1'b1;
       end
-      if (f1_request && rd_grant) begin
+      if (issue) begin
         issue_pointer <= issue_pointer + 1'b1;
       end
       if (feed) begin
@@ -295,13 +326,55 @@ module mrc_detect #(
       end
       for (int slot = 0; slot < DEPTH; slot++) begin
         if (feed && (feed_slot == SLOT_BITS'(slot))) begin
-          entry_loaded[slot] <= 1'b0;
-        end else if (data_valid && return_f1 && (return_slot[1] == SLOT_BITS'(slot))) begin
-          entry_loaded[slot] <= 1'b1;
+          entry_loaded[slot] <= '0;
+          entry_live[slot] <= 1'b0;
+        end else begin
+          entry_loaded[slot] <= entry_loaded[slot] | entry_capture[slot]
+                              | ((data_valid && return_f1 && (return_slot[1] == SLOT_BITS'(slot))) ? return_mask[1] : 4'd0);
+          if (f1_valid && f1_ready && (alloc_pointer[SLOT_BITS-1:0] == SLOT_BITS'(slot))) begin
+            entry_live[slot] <= 1'b1;
+          end
         end
       end
     end
   end
+
+  // Take an antenna's value from the lane's write when a queued entry is written
+  // Format 1 commands may arrive before their PRB's last drains, which leave the other stores free, so the
+  // combiner picks up those antennas from the write port instead of waiting for the drain to end.
+  always_comb begin
+    for (int slot = 0; slot < DEPTH; slot++) begin
+      for (int antenna = 0; antenna < 4; antenna++) begin
+        entry_capture[slot][antenna] = entry_live[slot] && !entry_loaded[slot][antenna] && store_we[antenna]
+                                    && store_full[antenna]
+                                    && (store_addr[8*antenna +: 8] == {entry_page[slot], entry_address[slot]});
+      end
+    end
+  end
+
+  // Note the antennas whose drains have ended
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int prb = 0; prb < PRBS; prb++) begin
+        prb_landed[prb] <= '0;
+      end
+    end else if (flush || slot_start) begin
+      for (int prb = 0; prb < PRBS; prb++) begin
+        prb_landed[prb] <= '0;
+      end
+    end else begin
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (done_valid[lane] && (done_prb[3*lane +: 3] < 3'(PRBS))) begin
+          prb_landed[done_prb[3*lane +: 3]][done_ant[2*lane +: 2]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Read only the antennas not yet taken, once all of them are in the stores
+  assign issue_landed = (entry_prb[issue_slot] < 3'(PRBS)) ? prb_landed[entry_prb[issue_slot]] : 4'd0;
+  assign issue_mask = ~entry_loaded[issue_slot] & ~entry_capture[issue_slot];
+  assign issue = f1_request && (rd_grant || (issue_mask == 4'd0));
 
   // Find the threshold product of the next read
   always_comb begin
@@ -380,7 +453,7 @@ module mrc_detect #(
           threshold_valid[buffer] <= 1'b0;
         end
         threshold_users[buffer] <= threshold_users[buffer]
-                                 + (SLOT_BITS + 1)'(f1_request && rd_grant && (threshold_select == 1'(buffer)))
+                                 + (SLOT_BITS + 1)'(issue && (threshold_select == 1'(buffer)))
                                  - (SLOT_BITS + 1)'(sum_valid && (decode_state == DECODE_IDLE) && (entry_select[decide_slot] == 1'(buffer)));
       end
       if (threshold_request) begin
@@ -408,12 +481,13 @@ module mrc_detect #(
   end
 
   // Read format 1 entries in any free cycle, ahead of the halves
-  // The lanes' drains leave the stores no read in 36-cycle stretches, so the entries queue here and the halves take
+  // The lanes' drains leave a store no read in 36-cycle stretches, so the entries queue here and the halves take
   // one every four cycles.
-  assign f1_request = issue_pending && (threshold_hit != 2'b00)
+  assign f1_request = issue_pending && (threshold_hit != 2'b00) && ((issue_mask & ~issue_landed) == 4'd0)
                    && (decode_state == DECODE_IDLE) && (flush_guard == 3'd0);
   assign decode_request = (decode_state == DECODE_READ) && (read_wait == 2'd0);
-  assign rd_req = f1_request || decode_request;
+  assign rd_req = (f1_request && (issue_mask != 4'd0)) || decode_request;
+  assign rd_mask = (decode_state == DECODE_IDLE) ? issue_mask : 4'hf;
   assign read_granted = rd_req && rd_grant;
 
   assign read_symbol = (read_step == 3'd0) ? 3'd1
@@ -460,6 +534,8 @@ module mrc_detect #(
     end
     return_slot[0] <= issue_slot;
     return_slot[1] <= return_slot[0];
+    return_mask[0] <= rd_mask;
+    return_mask[1] <= return_mask[0];
   end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -475,10 +551,17 @@ module mrc_detect #(
   // Feed the halves in entry order, four cycles apart
   // An entry whose data lands in this cycle is taken straight from the store.
   assign data_valid = return_pipe[1];
-  assign feed_ready = (feed_pointer != issue_pointer)
-                   && (entry_loaded[feed_slot] || (data_valid && return_f1 && (return_slot[1] == feed_slot)));
+  assign return_parts = (data_valid && return_f1 && (return_slot[1] == feed_slot)) ? return_mask[1] : 4'd0;
+  assign feed_ready = (feed_pointer != issue_pointer) && (&(entry_loaded[feed_slot] | return_parts));
+
   assign feed = feed_ready && (feed_wait == 2'd0) && (decode_state == DECODE_IDLE) && (flush_guard == 3'd0);
-  assign feed_data = entry_loaded[feed_slot] ? entry_data[feed_slot] : rd_data;
+
+  always_comb begin
+    for (int antenna = 0; antenna < 4; antenna++) begin
+      feed_data[48*antenna +: 48] = entry_loaded[feed_slot][antenna] ? entry_data[feed_slot][48*antenna +: 48]
+                                                                     : rd_data[48*antenna +: 48];
+    end
+  end
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin

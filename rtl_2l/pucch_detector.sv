@@ -118,11 +118,11 @@ module pucch_detector #(
   logic [2*LANES-1:0]  job_wlen;
   logic [6*LANES-1:0]  job_count;
   logic [7*LANES-1:0]  job_base;
-  logic [LANES-1:0]    job_list;
+  logic [2*LANES-1:0]  job_list;
   logic [4:0]          lane_u;
   logic [27:0]         lane_ncs;
   logic                list_we;
-  logic                list_bank;
+  logic [1:0]          list_bank;
   logic [5:0]          list_index;
   logic [3:0]          list_ncs;
   logic [1:0]          list_noc;
@@ -155,7 +155,10 @@ module pucch_detector #(
   logic [7:0]    corr_waddr [4];
   logic [47:0]   corr_wdata [4];
   logic [47:0]   corr_wmask [4];
-  logic          corr_rd_en;
+  logic [3:0]    corr_rd_en;
+  logic [3:0]    corr_wfull;
+  logic [31:0]   corr_waddr_flat;
+  logic [191:0]  corr_wdata_flat;
   logic [47:0]   corr_rd_data [4];
 
   // Back end
@@ -184,6 +187,7 @@ module pucch_detector #(
   logic [19:0]   dl_scr;
   logic          dec_busy;
   logic          store_rd_req;
+  logic [3:0]    store_rd_mask;
   logic [7:0]    store_rd_addr;
   logic          store_rd_grant;
   logic [191:0]  store_rd_data;
@@ -521,7 +525,7 @@ module pucch_detector #(
       .job_wlen     (job_wlen[2 * i +: 2]),
       .job_count    (job_count[6 * i +: 6]),
       .job_base     (job_base[7 * i +: 7]),
-      .job_list     (job_list[i]),
+      .job_list     (job_list[2 * i +: 2]),
       .cfg_u        (lane_u),
       .cfg_ncs      (lane_ncs),
       .cfg_in_shift (cfg_in_shift),
@@ -606,6 +610,9 @@ module pucch_detector #(
     assign corr_waddr[a] = store_addr[8 * SERVER +: 8];
     assign corr_wdata[a] = store_din[48 * SERVER +: 48];
     assign corr_wmask[a] = store_mask[48 * SERVER +: 48];
+    assign corr_wfull[a] = &corr_wmask[a];
+    assign corr_waddr_flat[8 * a +: 8] = corr_waddr[a];
+    assign corr_wdata_flat[48 * a +: 48] = corr_wdata[a];
 
     corr_store u_corr_store (
       .clk       (clk_core),
@@ -613,7 +620,7 @@ module pucch_detector #(
       .waddr     (corr_waddr[a]),
       .wdata     (corr_wdata[a]),
       .wmask     (corr_wmask[a]),
-      .rd_en     (corr_rd_en),
+      .rd_en     (corr_rd_en[a]),
       .rd_addr   (store_rd_addr),
       .rd_data   (corr_rd_data[a]),
       .bist_sel  (sram_bist_sel[8 + a]),
@@ -628,9 +635,9 @@ module pucch_detector #(
     assign store_rd_data[48 * a +: 48] = corr_rd_data[a];
   end
 
-  // Grant store reads only in cycles without lane writes
-  assign store_rd_grant = store_rd_req && !(|store_we);
-  assign corr_rd_en = store_rd_grant;
+  // Grant store reads when no store they name takes a lane write
+  assign store_rd_grant = store_rd_req && !(|(corr_we & store_rd_mask));
+  assign corr_rd_en = store_rd_grant ? store_rd_mask : 4'd0;
 
   // Combiner, detector and decoder
   mrc_detect #(
@@ -672,7 +679,15 @@ module pucch_detector #(
     .dl_prb          (dl_prb),
     .dl_scr          (dl_scr),
     .dec_busy        (dec_busy),
+    .done_valid      (done_valid),
+    .done_prb        (done_prb),
+    .done_ant        (done_ant),
+    .store_we        (corr_we),
+    .store_full      (corr_wfull),
+    .store_addr      (corr_waddr_flat),
+    .store_data      (corr_wdata_flat),
     .rd_req          (store_rd_req),
+    .rd_mask         (store_rd_mask),
     .rd_addr         (store_rd_addr),
     .rd_grant        (store_rd_grant),
     .rd_data         (store_rd_data),
