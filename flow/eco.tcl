@@ -297,16 +297,54 @@ foreach {layer adjustment} $routing_adjustments {
 set detail_options [list -bottom_routing_layer $signal_layer_bottom -top_routing_layer $signal_layer_top \
     -output_drc $out_dir/route_drc.rpt -verbose 1]
 
-# Route again the nets that sign-off's extraction found open, in the first round
+# Split the nets that sign-off's extraction found open, in the first round
 # A spare group's shared tie net came out of sign-off's extraction with one pin on a node of its own, although its
-# wires join that pin in the layout.
+# wires join that pin in the layout, and the router laid the same wires again when they were destroyed. Each load
+# but the first of such a tie net gets a tie cell of its own beside it.
+proc split_tie_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: open net $name is not in the layout"
+    }
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+        error "eco: open net $name is not driven by a tie cell"
+    }
+    set master [[$driver getInst] getMaster]
+    set output [[$driver getMTerm] getName]
+    foreach iterm [lrange $loads 1 end] {
+        set inst [$iterm getInst]
+        set tie_name tie_open_[incr ::open_ties]
+        set tie [odb::dbInst_create $block $master $tie_name]
+        set tie_net [odb::dbNet_create $block ${tie_name}_net]
+        [$tie findITerm $output] connect $tie_net
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $iterm disconnect
+        $iterm connect $tie_net
+        $inst setDoNotTouch $keep
+        $tie setLocation {*}[$inst getLocation]
+        $tie setPlacementStatus PLACED
+    }
+    puts "eco: open net $name split, [expr {[llength $loads] - 1}] loads on tie cells of their own"
+}
+set open_ties 0
 set open_nets {}
 if {[info exists ::env(FLOW_OPEN_NETS)] && [file exists $::env(FLOW_OPEN_NETS)]} {
     set channel [open $::env(FLOW_OPEN_NETS)]
     set open_nets [string trim [read $channel]]
     close $channel
 }
-puts "eco: [llength $open_nets] nets open in sign-off's extraction, to route again: $open_nets"
+puts "eco: [llength $open_nets] nets open in sign-off's extraction, to split: $open_nets"
 
 # Repair, legalize and route in rounds, each on the extraction of the round before
 # The first round repairs on sign-off's parasitics. The new wires are only estimated there, and those that detour
@@ -325,6 +363,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     global_route -start_incremental
     if {$round == 1} {
+        foreach name $open_nets {
+            split_tie_net $name
+        }
         buffer_input_ports
         buffer_output_ports
         if {$eco_reclock_port_registers} {
