@@ -2,6 +2,7 @@
 
 import argparse
 import json
+import math
 import os
 import re
 import shlex
@@ -9,6 +10,7 @@ import subprocess
 import sys
 import time
 import tomllib
+from fractions import Fraction
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
@@ -21,6 +23,7 @@ KIT_MODELS = [
     'sg13g2_stdcell/verilog/sg13g2_stdcell.v',
 ]
 FIGURES = {'prb_slot_cycles': 'bench_prb_slot_cycles', 'f1_latency_cycles': 'bench_f1_latency_cycles'}
+MONITOR = 'tb/result_cycles.sv'
 
 
 def fail(text):
@@ -90,7 +93,7 @@ def run_case(binary, name, period, out, seconds):
             status = subprocess.run(command, cwd=ROOT, stdout=handle, stderr=subprocess.STDOUT,
                                     timeout=seconds).returncode
     except subprocess.TimeoutExpired:
-        return {'problems': [f'no end within {seconds} s'], 'figures': {}, 'log': log}
+        return {'problems': [f'no end within {seconds} s'], 'figures': {}, 'log': log, 'words': [], 'received': None}
     elapsed = time.monotonic() - started
     lines = log.read_text(errors='replace').splitlines()
     problems = []
@@ -117,6 +120,15 @@ def run_case(binary, name, period, out, seconds):
         if not counts or counts.group(1) != counts.group(2):
             problems.append('received and expected word counts differ or are unreadable')
 
+    words = []
+    for line in lines:
+        if line.startswith('RESULT'):
+            match = re.match(r'^RESULT (\d+) (\d+) ([0-9a-f]{16})\s*$', line)
+            if not match:
+                problems.append(f'unreadable monitor line: {line.strip()[:120]}')
+                break
+            words.append((int(match.group(1)), int(match.group(2)), int(match.group(3), 16)))
+
     figures = {}
     for line in lines:
         match = re.match(r'^FIGURE (\w+) (\d+)\s*$', line)
@@ -127,7 +139,97 @@ def run_case(binary, name, period, out, seconds):
     for figure in FIGURES:
         if figure not in figures:
             problems.append(f'no FIGURE {figure} line')
-    return {'problems': problems, 'figures': figures, 'log': log, 'seconds': elapsed}
+    received = re.search(r'ends: (\d+) result words received', ends[0]) if len(ends) == 1 else None
+    return {'problems': problems, 'figures': figures, 'log': log, 'seconds': elapsed, 'words': words,
+            'received': int(received.group(1)) if received else None}
+
+
+# Round a real to an integer as SystemVerilog does, half away from zero
+def bench_round(value):
+    half = Fraction(1, 2)
+    return math.floor(value + half) if value >= 0 else -math.floor(-value + half)
+
+
+# Collect the PRB gaps of format 1 words under the bench's rules
+# Each gap is (cycles, PRB step, index of its later word).
+def pitch_gaps(words):
+    gaps = []
+    slot = prb = -1
+    cycle = ready_low = 0
+    for number, (word_cycle, word_ready_low, word) in enumerate(words):
+        if word >> 62 != 0:
+            continue
+        word_slot = (word >> 57) & 0x1f
+        word_prb = (word >> 54) & 0x7
+        if word_slot != slot or word_prb < prb:
+            slot, prb, cycle, ready_low = word_slot, word_prb, word_cycle, word_ready_low
+        elif word_prb > prb:
+            if word_ready_low == ready_low:
+                gaps.append((word_cycle - cycle, word_prb - prb, number))
+            prb, cycle, ready_low = word_prb, word_cycle, word_ready_low
+    return gaps
+
+
+# Move the later word of the last counted gap so that the mean grows by exactly one cycle
+def break_words(words):
+    gaps = pitch_gaps(words)
+    if not gaps:
+        fail('--break found no counted gap to move')
+    _, step, number = gaps[-1]
+    cycle, ready_low, word = words[number]
+    moved = cycle + len(gaps) * step
+    print(f'two-lane bench: --break moves the word of cycle {cycle} to cycle {moved}', flush=True)
+    return words[:number] + [(moved, ready_low, word)] + words[number + 1:]
+
+
+# Work out the exact mean pitch and the figure the bench's formula makes of it
+def exact_pitch(words):
+    gaps = pitch_gaps(words)
+    if not gaps:
+        return None
+    mean = sum((Fraction(cycles, step) for cycles, step, _ in gaps), Fraction(0)) / len(gaps)
+
+    # Replay the bench's sum in double precision as well, which differs from the exact mean only near a tie
+    total = 0.0
+    for cycles, step, _ in gaps:
+        total += float(cycles) / float(step)
+    return {'mean': mean, 'gaps': len(gaps), 'formula': bench_round(mean + Fraction(1, 2)),
+            'replay': bench_round(Fraction(total / len(gaps) + 0.5))}
+
+
+def show_mean(mean):
+    if mean.denominator == 1:
+        return f'{mean.numerator}.0'
+    return f'{float(mean):.4f} ({mean.numerator}/{mean.denominator})'
+
+
+# Check the monitor against the bench and return its problems
+def check_monitor(name, result):
+    problems = []
+    words = result['words']
+    data_words = [word for word in words if word[2] >> 62 != 3]
+    if result['received'] is not None and len(data_words) != result['received']:
+        problems.append(f'the monitor saw {len(data_words)} result words, the bench received {result["received"]}')
+    exact = exact_pitch(words)
+    result['exact'] = exact
+    printed = result['figures'].get('prb_slot_cycles')
+    if exact is None:
+        if printed is not None:
+            problems.append(f'the bench printed prb_slot_cycles {printed} but the monitor counted no gap')
+        print(f'two-lane bench: {name}: no counted PRB gap in {len(words)} monitored words', flush=True)
+        return problems
+    print(f'two-lane bench: {name}: exact prb_slot_cycles {show_mean(exact["mean"])} over {exact["gaps"]} gaps, '
+          f'formula {exact["formula"]}, printed {printed}', flush=True)
+    if printed is None:
+        problems.append('the monitor counted gaps but the bench printed no prb_slot_cycles')
+    elif printed != exact['formula']:
+        if printed == exact['replay']:
+            print(f'two-lane bench: {name}: printed {printed} matches the double-precision replay, '
+                  f'not the exact formula {exact["formula"]}', flush=True)
+        else:
+            problems.append(f'printed prb_slot_cycles {printed} is not the formula\'s {exact["formula"]} '
+                            f'for the exact mean {show_mean(exact["mean"])}, so the monitor measured something else')
+    return problems
 
 
 def main():
@@ -141,6 +243,8 @@ def main():
     parser.add_argument('--simulator', default='verilator')
     parser.add_argument('--jobs', type=int, default=4)
     parser.add_argument('--seconds', type=int, default=300)
+    parser.add_argument('--break', dest='break_monitor', action='store_true',
+                        help='move one word of the judged case to show the consistency check failing')
     args = parser.parse_args()
 
     # Read the design, its limits and the cases
@@ -162,6 +266,9 @@ def main():
 
     # Build and run every case
     files = file_list(design, args.rtl)
+    if not (ROOT / MONITOR).is_file():
+        fail(f'missing source file: {MONITOR}')
+    files.insert(len(files) - len(design['bench']['files']), MONITOR)
     binary = build(design, files, out, args.simulator, args.jobs)
     results = {}
     for name in args.cases:
@@ -171,6 +278,12 @@ def main():
         shown = ', '.join(f'{key} {value}' for key, value in result['figures'].items()) or 'no figures'
         verdict = 'bench PASS' if not result['problems'] else 'bench FAIL (' + '; '.join(result['problems']) + ')'
         print(f'two-lane bench: {name}: {verdict}, {shown}, log {result["log"].relative_to(ROOT)}', flush=True)
+        if args.break_monitor and name == args.judge:
+            result['words'] = break_words(result['words'])
+        monitor_problems = check_monitor(name, result)
+        for text in monitor_problems:
+            print(f'two-lane bench: {name}: monitor FAIL, {text}', flush=True)
+        result['problems'] += monitor_problems
 
     # Hold the judged case's figures to the limits
     failures = [name for name, result in results.items() if result['problems']]
@@ -181,13 +294,28 @@ def main():
             failures.append(f'{args.judge} {figure} missing')
             continue
         value = judged[figure]
-        state = 'within' if value <= limit else 'above'
-        print(f'two-lane bench: {args.judge}: {figure} {value} {state} the limit of {limit}', flush=True)
-        if value > limit:
-            failures.append(f'{args.judge} {figure} {value} above {limit}')
+        shown = str(value)
 
-    summary = {'design': args.design, 'rtl': args.rtl, 'cases': {name: {
-        'problems': result['problems'], 'figures': result['figures']} for name, result in results.items()},
+        # Judge the pitch on its exact mean, because the bench's formula adds a half before it rounds
+        exact = results[args.judge].get('exact')
+        if figure == 'prb_slot_cycles':
+            if exact is None:
+                failures.append(f'{args.judge} has no exact {figure}')
+                continue
+            shown = show_mean(exact['mean'])
+            value = exact['mean']
+        state = 'within' if value <= limit else 'above'
+        print(f'two-lane bench: {args.judge}: {figure} {shown} {state} the limit of {limit}', flush=True)
+        if value > limit:
+            failures.append(f'{args.judge} {figure} {shown} above {limit}')
+        elif figure == 'prb_slot_cycles' and judged[figure] > limit:
+            print(f'two-lane bench: {args.judge}: the printed {figure} {judged[figure]} exceeds the limit of {limit} '
+                  f'only through the bench\'s rounding', flush=True)
+
+    summary = {'design': args.design, 'rtl': args.rtl, 'break': args.break_monitor, 'cases': {name: {
+        'problems': result['problems'], 'figures': result['figures'],
+        'exact_prb_slot_cycles': str(result['exact']['mean']) if result.get('exact') else None,
+        'counted_gaps': result['exact']['gaps'] if result.get('exact') else 0} for name, result in results.items()},
         'failures': failures}
     (out / 'summary.json').write_text(json.dumps(summary, indent=2) + '\n')
     if failures:
