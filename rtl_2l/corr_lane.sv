@@ -5,6 +5,7 @@ module corr_lane (
   input  logic        rst_n,
   input  logic        flush,
   input  logic        test_mode,
+  input  logic        drain_gap,
   input  logic        job_valid,
   output logic        job_ready,
   input  logic [2:0]  job_prb,
@@ -46,8 +47,10 @@ module corr_lane (
 );
 
   // A job reads its 84 REs in cycles J to J + 83. Tap k of symbol l reaches the
-  // despreading rings in cycle J + 12 l + 26 + k. A format 1 drain writes user i
-  // in cycle J + 115 + i; format 2 writes user i of symbol l in J + 12 l + 43 + i.
+  // despreading rings in cycle J + 12 l + 26 + k. A format 1 drain writes its
+  // users from cycle J + 115 on and pauses in each cycle with drain_gap high, so
+  // n users take at most n + (n + 2) / 3 cycles. Format 2 writes user i of
+  // symbol l in J + 12 l + 43 + i.
 
   localparam int FRONT_DEPTH = 8;
   localparam int BACK_DEPTH = 7;
@@ -135,6 +138,9 @@ module corr_lane (
   logic        user_record;
   logic        user_start_f1;
   logic        user_start_f2;
+  logic        user_hold;
+  logic [5:0]  drain_slots;
+  logic [5:0]  drain_gaps;
   logic [3:0]  list_shift;
   logic [1:0]  list_cover;
   logic        pick_valid;
@@ -202,13 +208,16 @@ module corr_lane (
   end
 
   // Hold format 2 jobs until the last format 1 drain is out of the way
+  assign drain_slots = (job_count < 6'd2) ? 6'd2 : job_count;
+  assign drain_gaps = 6'((7'(drain_slots) + 7'd2) / 7'd3);
+
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       f2_hold <= '0;
     end else if (flush) begin
       f2_hold <= '0;
     end else if (job_accept && !job_f2) begin
-      f2_hold <= 8'(F2_WAIT) + ((job_count < 6'd2) ? 8'd2 : 8'(job_count));
+      f2_hold <= 8'(F2_WAIT) + 8'(drain_slots) + 8'(drain_gaps);
     end else if (f2_hold != 8'd0) begin
       f2_hold <= f2_hold - 8'd1;
     end
@@ -514,6 +523,10 @@ module corr_lane (
   assign user_start_f1 = data_load && back_tap[5] == 4'd11;
   assign user_start_f2 = value_enable && back_tap[5] == 4'd11;
 
+  // Leave the stores free in the gap cycles of a format 1 drain, so that the combiner can read one entry every four
+  // cycles while both lanes drain.
+  assign user_hold = drain_gap && !user_f2;
+
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
       user_active <= 1'b0;
@@ -538,9 +551,11 @@ module corr_lane (
         user_slots <= (record_count[back_record[5]] < 6'd2) ? 6'd2 : record_count[back_record[5]];
       end
     end else if (user_active) begin
-      user_active <= user_index != user_slots - 6'd1;
-      user_index <= user_index + 6'd1;
       user_modulo <= (user_modulo == 4'd11) ? 4'd0 : user_modulo + 4'd1;
+      if (!user_hold) begin
+        user_active <= user_index != user_slots - 6'd1;
+        user_index <= user_index + 6'd1;
+      end
     end
   end
 
@@ -564,7 +579,7 @@ module corr_lane (
     end else if (flush) begin
       pick_valid <= 1'b0;
     end else begin
-      pick_valid <= user_active;
+      pick_valid <= user_active && !user_hold;
     end
   end
 

@@ -41,15 +41,7 @@ module mrc_detect #(
   input  logic [2:0]          dl_prb,
   input  logic [19:0]         dl_scr,
   output logic                dec_busy,
-  input  logic [LANES-1:0]    done_valid,
-  input  logic [3*LANES-1:0]  done_prb,
-  input  logic [2*LANES-1:0]  done_ant,
-  input  logic [3:0]          store_we,
-  input  logic [3:0]          store_full,
-  input  logic [31:0]         store_addr,
-  input  logic [191:0]        store_data,
   output logic                rd_req,
-  output logic [3:0]          rd_mask,
   output logic [7:0]          rd_addr,
   input  logic                rd_grant,
   input  logic [4*48-1:0]     rd_data,
@@ -58,8 +50,7 @@ module mrc_detect #(
   output logic [63:0]         push_word
 );
 
-  localparam int DEPTH = 16;
-  localparam int SLOT_BITS = $clog2(DEPTH);
+  localparam int DEPTH = 4;
   localparam int HALF_LATENCY = 6;
   localparam int PRBS = 6;
 
@@ -77,15 +68,13 @@ module mrc_detect #(
   logic               core_enable;
 
   // Format 1 result queue
-  logic [SLOT_BITS:0]   alloc_pointer;
-  logic [SLOT_BITS:0]   issue_pointer;
-  logic [SLOT_BITS:0]   feed_pointer;
-  logic [SLOT_BITS:0]   decide_pointer;
-  logic [SLOT_BITS:0]   retire_pointer;
-  logic [SLOT_BITS-1:0] issue_slot;
-  logic [SLOT_BITS-1:0] feed_slot;
-  logic [SLOT_BITS-1:0] decide_slot;
-  logic [SLOT_BITS-1:0] retire_slot;
+  logic [2:0]         alloc_pointer;
+  logic [2:0]         issue_pointer;
+  logic [2:0]         decide_pointer;
+  logic [2:0]         retire_pointer;
+  logic [1:0]         issue_slot;
+  logic [1:0]         decide_slot;
+  logic [1:0]         retire_slot;
   logic               queue_full;
   logic               queue_empty;
   logic               issue_pending;
@@ -104,22 +93,12 @@ module mrc_detect #(
   logic               entry_b0 [DEPTH];
   logic               entry_b1 [DEPTH];
   logic [25:0]        entry_energy [DEPTH];
-  logic [191:0]       entry_data [DEPTH];
-  logic [3:0]         entry_loaded [DEPTH];
-  logic [DEPTH-1:0]   entry_live;
-  logic [3:0]         entry_capture [DEPTH];
-
-  // Antennas of each PRB in the stores
-  logic [3:0]         prb_landed [PRBS];
-  logic [3:0]         issue_landed;
-  logic [3:0]         issue_mask;
-  logic               issue;
 
   // Threshold products
   logic [44:0]        threshold_product [2];
   logic [2:0]         threshold_prb [2];
   logic [1:0]         threshold_valid;
-  logic [SLOT_BITS:0] threshold_users [2];
+  logic [2:0]         threshold_users [2];
   logic               threshold_last;
   logic               threshold_busy;
   logic               threshold_stale;
@@ -148,14 +127,6 @@ module mrc_detect #(
   logic [2:0]         return_step;
   logic               read_granted;
   logic               data_valid;
-  logic [SLOT_BITS-1:0] return_slot [2];
-  logic [3:0]         return_mask [2];
-  logic               return_f1;
-  logic [3:0]         return_parts;
-  logic               feed_ready;
-  logic               feed;
-  logic [1:0]         feed_wait;
-  logic [191:0]       feed_data;
   logic [2:0]         flush_guard;
 
   // Shared product engine
@@ -231,7 +202,6 @@ module mrc_detect #(
 
   // Gate the clock while idle
   assign core_enable = flush || f1_valid || dec_start || slot_start || noise_update || !queue_empty || ahead_valid || threshold_busy
-                    || (|done_valid)
                     || (decode_state != DECODE_IDLE) || (flush_guard != 3'd0);
 
   clock_gate u_clock_gate (
@@ -242,12 +212,11 @@ module mrc_detect #(
   );
 
   // Queue status
-  assign issue_slot = issue_pointer[SLOT_BITS-1:0];
-  assign feed_slot = feed_pointer[SLOT_BITS-1:0];
-  assign decide_slot = decide_pointer[SLOT_BITS-1:0];
-  assign retire_slot = retire_pointer[SLOT_BITS-1:0];
+  assign issue_slot = issue_pointer[1:0];
+  assign decide_slot = decide_pointer[1:0];
+  assign retire_slot = retire_pointer[1:0];
   assign queue_empty = (alloc_pointer == retire_pointer);
-  assign queue_full = (alloc_pointer == {~retire_pointer[SLOT_BITS], retire_pointer[SLOT_BITS-1:0]});
+  assign queue_full = (alloc_pointer == {~retire_pointer[2], retire_pointer[1:0]});
   assign issue_pending = (issue_pointer != alloc_pointer);
   assign result_pending = (decide_pointer != retire_pointer);
 
@@ -258,25 +227,16 @@ module mrc_detect #(
   // Accept a format 1 resource
   always_ff @(posedge core_clk) begin
     if (f1_valid && f1_ready) begin
-      entry_page[alloc_pointer[SLOT_BITS-1:0]] <= f1_page;
-      entry_address[alloc_pointer[SLOT_BITS-1:0]] <= f1_entry;
-      entry_kind[alloc_pointer[SLOT_BITS-1:0]] <= f1_kind;
-      entry_odd[alloc_pointer[SLOT_BITS-1:0]] <= f1_s_odd;
-      entry_prb[alloc_pointer[SLOT_BITS-1:0]] <= f1_prb;
-      entry_slot[alloc_pointer[SLOT_BITS-1:0]] <= f1_slot;
-      entry_index[alloc_pointer[SLOT_BITS-1:0]] <= f1_index;
-      entry_tag[alloc_pointer[SLOT_BITS-1:0]] <= f1_tag;
+      entry_page[alloc_pointer[1:0]] <= f1_page;
+      entry_address[alloc_pointer[1:0]] <= f1_entry;
+      entry_kind[alloc_pointer[1:0]] <= f1_kind;
+      entry_odd[alloc_pointer[1:0]] <= f1_s_odd;
+      entry_prb[alloc_pointer[1:0]] <= f1_prb;
+      entry_slot[alloc_pointer[1:0]] <= f1_slot;
+      entry_index[alloc_pointer[1:0]] <= f1_index;
+      entry_tag[alloc_pointer[1:0]] <= f1_tag;
     end
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        if (entry_capture[slot][antenna]) begin
-          entry_data[slot][48*antenna +: 48] <= store_data[48*antenna +: 48];
-        end else if (data_valid && return_f1 && (return_slot[1] == SLOT_BITS'(slot)) && return_mask[1][antenna]) begin
-          entry_data[slot][48*antenna +: 48] <= rd_data[48*antenna +: 48];
-        end
-      end
-    end
-    if (issue) begin
+    if (f1_request && rd_grant) begin
       entry_select[issue_slot] <= threshold_select;
     end
     if (sum_valid && (decode_state == DECODE_IDLE)) begin
@@ -291,90 +251,28 @@ module mrc_detect #(
     if (!rst_n) begin
       alloc_pointer <= '0;
       issue_pointer <= '0;
-      feed_pointer <= '0;
       decide_pointer <= '0;
       retire_pointer <= '0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        entry_loaded[slot] <= '0;
-      end
-      entry_live <= '0;
     end else if (flush) begin
       alloc_pointer <= '0;
       issue_pointer <= '0;
-      feed_pointer <= '0;
       decide_pointer <= '0;
       retire_pointer <= '0;
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        entry_loaded[slot] <= '0;
-      end
-      entry_live <= '0;
     end else begin
       if (f1_valid && f1_ready) begin
-        alloc_pointer <= alloc_pointer + 1'b1;
+        alloc_pointer <= alloc_pointer + 3'd1;
       end
-      if (issue) begin
-        issue_pointer <= issue_pointer + 1'b1;
-      end
-      if (feed) begin
-        feed_pointer <= feed_pointer + 1'b1;
+      if (f1_request && rd_grant) begin
+        issue_pointer <= issue_pointer + 3'd1;
       end
       if (sum_valid && (decode_state == DECODE_IDLE)) begin
-        decide_pointer <= decide_pointer + 1'b1;
+        decide_pointer <= decide_pointer + 3'd1;
       end
       if (push_valid && push_ready && (decode_state == DECODE_IDLE)) begin
-        retire_pointer <= retire_pointer + 1'b1;
-      end
-      for (int slot = 0; slot < DEPTH; slot++) begin
-        if (feed && (feed_slot == SLOT_BITS'(slot))) begin
-          entry_loaded[slot] <= '0;
-          entry_live[slot] <= 1'b0;
-        end else begin
-          entry_loaded[slot] <= entry_loaded[slot] | entry_capture[slot]
-                              | ((data_valid && return_f1 && (return_slot[1] == SLOT_BITS'(slot))) ? return_mask[1] : 4'd0);
-          if (f1_valid && f1_ready && (alloc_pointer[SLOT_BITS-1:0] == SLOT_BITS'(slot))) begin
-            entry_live[slot] <= 1'b1;
-          end
-        end
+        retire_pointer <= retire_pointer + 3'd1;
       end
     end
   end
-
-  // Take an antenna's value from the lane's write when a queued entry is written
-  // Format 1 commands may arrive before their PRB's last drains, which leave the other stores free, so the
-  // combiner picks up those antennas from the write port instead of waiting for the drain to end.
-  always_comb begin
-    for (int slot = 0; slot < DEPTH; slot++) begin
-      for (int antenna = 0; antenna < 4; antenna++) begin
-        entry_capture[slot][antenna] = entry_live[slot] && !entry_loaded[slot][antenna] && store_we[antenna]
-                                    && store_full[antenna]
-                                    && (store_addr[8*antenna +: 8] == {entry_page[slot], entry_address[slot]});
-      end
-    end
-  end
-
-  // Note the antennas whose drains have ended
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int prb = 0; prb < PRBS; prb++) begin
-        prb_landed[prb] <= '0;
-      end
-    end else if (flush || slot_start) begin
-      for (int prb = 0; prb < PRBS; prb++) begin
-        prb_landed[prb] <= '0;
-      end
-    end else begin
-      for (int lane = 0; lane < LANES; lane++) begin
-        if (done_valid[lane] && (done_prb[3*lane +: 3] < 3'(PRBS))) begin
-          prb_landed[done_prb[3*lane +: 3]][done_ant[2*lane +: 2]] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // Read only the antennas not yet taken, once all of them are in the stores
-  assign issue_landed = (entry_prb[issue_slot] < 3'(PRBS)) ? prb_landed[entry_prb[issue_slot]] : 4'd0;
-  assign issue_mask = ~entry_loaded[issue_slot] & ~entry_capture[issue_slot];
-  assign issue = f1_request && (rd_grant || (issue_mask == 4'd0));
 
   // Find the threshold product of the next read
   always_comb begin
@@ -387,15 +285,15 @@ module mrc_detect #(
   assign threshold_target = !threshold_last;
   assign threshold_demand = issue_pending && (threshold_hit == 2'b00);
   assign threshold_request = (threshold_demand || threshold_ahead) && !threshold_busy
-                          && (threshold_users[threshold_target] == '0) && (decode_state == DECODE_IDLE)
+                          && (threshold_users[threshold_target] == 3'd0) && (decode_state == DECODE_IDLE)
                           && (flush_guard == 3'd0);
   assign threshold_request_prb = threshold_demand ? entry_prb[issue_slot] : ahead_prb;
 
   assign threshold_racing = slot_start || (noise_update && (noise_update_prb == threshold_pending_prb));
 
   // Form a PRB's threshold once its fourth noise report is in, before its first read
-  // Without this the product engine's 18 cycles would sit between the last drain of the slot's last PRB and its
-  // first result.
+  // Otherwise the product engine's 18 cycles sit between the last drain of the slot's last PRB and its first
+  // result.
   assign ahead_hit = (threshold_valid[0] && (threshold_prb[0] == ahead_prb))
                   || (threshold_valid[1] && (threshold_prb[1] == ahead_prb));
   assign threshold_ahead = ahead_valid && !ahead_hit && !slot_start && !(noise_update && (noise_update_prb == ahead_prb));
@@ -453,8 +351,8 @@ module mrc_detect #(
           threshold_valid[buffer] <= 1'b0;
         end
         threshold_users[buffer] <= threshold_users[buffer]
-                                 + (SLOT_BITS + 1)'(issue && (threshold_select == 1'(buffer)))
-                                 - (SLOT_BITS + 1)'(sum_valid && (decode_state == DECODE_IDLE) && (entry_select[decide_slot] == 1'(buffer)));
+                                 + 3'(f1_request && rd_grant && (threshold_select == 1'(buffer)))
+                                 - 3'(sum_valid && (decode_state == DECODE_IDLE) && (entry_select[decide_slot] == 1'(buffer)));
       end
       if (threshold_request) begin
         threshold_busy <= 1'b1;
@@ -480,14 +378,11 @@ module mrc_detect #(
     end
   end
 
-  // Read format 1 entries in any free cycle, ahead of the halves
-  // The lanes' drains leave a store no read in 36-cycle stretches, so the entries queue here and the halves take
-  // one every four cycles.
-  assign f1_request = issue_pending && (threshold_hit != 2'b00) && ((issue_mask & ~issue_landed) == 4'd0)
+  // Request store reads four cycles apart, the interval of the halves
+  assign f1_request = issue_pending && (threshold_hit != 2'b00) && (read_wait == 2'd0)
                    && (decode_state == DECODE_IDLE) && (flush_guard == 3'd0);
   assign decode_request = (decode_state == DECODE_READ) && (read_wait == 2'd0);
-  assign rd_req = (f1_request && (issue_mask != 4'd0)) || decode_request;
-  assign rd_mask = (decode_state == DECODE_IDLE) ? issue_mask : 4'hf;
+  assign rd_req = f1_request || decode_request;
   assign read_granted = rd_req && rd_grant;
 
   assign read_symbol = (read_step == 3'd0) ? 3'd1
@@ -516,7 +411,7 @@ module mrc_detect #(
       flush_guard <= 3'(HALF_LATENCY);
     end else begin
       return_pipe <= {return_pipe[0], read_granted};
-      if (read_granted && !f1_request) begin
+      if (read_granted) begin
         read_wait <= 2'd3;
       end else if (read_wait != 2'd0) begin
         read_wait <= read_wait - 2'd1;
@@ -532,51 +427,11 @@ module mrc_detect #(
       return_high <= decode_request && read_half[0];
       return_step <= read_step;
     end
-    return_slot[0] <= issue_slot;
-    return_slot[1] <= return_slot[0];
-    return_mask[0] <= rd_mask;
-    return_mask[1] <= return_mask[0];
   end
 
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      return_f1 <= 1'b0;
-    end else if (flush) begin
-      return_f1 <= 1'b0;
-    end else if (read_granted) begin
-      return_f1 <= f1_request;
-    end
-  end
-
-  // Feed the halves in entry order, four cycles apart
-  // An entry whose data lands in this cycle is taken straight from the store.
+  // Present the returned entry to the halves
   assign data_valid = return_pipe[1];
-  assign return_parts = (data_valid && return_f1 && (return_slot[1] == feed_slot)) ? return_mask[1] : 4'd0;
-  assign feed_ready = (feed_pointer != issue_pointer) && (&(entry_loaded[feed_slot] | return_parts));
-
-  assign feed = feed_ready && (feed_wait == 2'd0) && (decode_state == DECODE_IDLE) && (flush_guard == 3'd0);
-
-  always_comb begin
-    for (int antenna = 0; antenna < 4; antenna++) begin
-      feed_data[48*antenna +: 48] = entry_loaded[feed_slot][antenna] ? entry_data[feed_slot][48*antenna +: 48]
-                                                                     : rd_data[48*antenna +: 48];
-    end
-  end
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      feed_wait <= '0;
-    end else if (flush) begin
-      feed_wait <= '0;
-    end else if (feed) begin
-      feed_wait <= 2'd3;
-    end else if (feed_wait != 2'd0) begin
-      feed_wait <= feed_wait - 2'd1;
-    end
-  end
-
-  // Present the entry to the halves
-  assign half_valid = (decode_state == DECODE_IDLE) ? feed : (data_valid && (return_step >= 3'd2));
+  assign half_valid = data_valid && ((decode_state == DECODE_IDLE) || (return_step >= 3'd2));
   assign channel_load = data_valid && (decode_state != DECODE_IDLE) && (return_step == 3'd0);
   assign channel_add = data_valid && (decode_state != DECODE_IDLE) && (return_step == 3'd1);
 
@@ -586,10 +441,8 @@ module mrc_detect #(
       half_y_i[antenna] = $signed(channel_half[24*antenna+12 +: 12]);
       half_y_q[antenna] = $signed(channel_half[24*antenna +: 12]);
       if (decode_state == DECODE_IDLE) begin
-        half_y_i[antenna] = $signed(feed_data[48*antenna+12 +: 12]);
-        half_y_q[antenna] = $signed(feed_data[48*antenna +: 12]);
-        half_h_i[antenna] = 13'($signed(feed_data[48*antenna+36 +: 12]));
-        half_h_q[antenna] = 13'($signed(feed_data[48*antenna+24 +: 12]));
+        half_h_i[antenna] = 13'($signed(rd_data[48*antenna+36 +: 12]));
+        half_h_q[antenna] = 13'($signed(rd_data[48*antenna+24 +: 12]));
       end else begin
         half_h_i[antenna] = $signed(channel_sum[26*antenna+13 +: 13]);
         half_h_q[antenna] = $signed(channel_sum[26*antenna +: 13]);

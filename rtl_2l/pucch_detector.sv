@@ -155,11 +155,9 @@ module pucch_detector #(
   logic [7:0]    corr_waddr [4];
   logic [47:0]   corr_wdata [4];
   logic [47:0]   corr_wmask [4];
-  logic [3:0]    corr_rd_en;
-  logic [3:0]    corr_wfull;
-  logic [31:0]   corr_waddr_flat;
-  logic [191:0]  corr_wdata_flat;
+  logic          corr_rd_en;
   logic [47:0]   corr_rd_data [4];
+  logic [1:0]    drain_phase;
 
   // Back end
   logic          mrc_slot_start;
@@ -187,7 +185,6 @@ module pucch_detector #(
   logic [19:0]   dl_scr;
   logic          dec_busy;
   logic          store_rd_req;
-  logic [3:0]    store_rd_mask;
   logic [7:0]    store_rd_addr;
   logic          store_rd_grant;
   logic [191:0]  store_rd_data;
@@ -317,6 +314,17 @@ module pucch_detector #(
     end
   end
   assign hold = bist_en || bist_active;
+
+  // Count the phase of the lanes' drain gaps
+  // Both lanes leave every fourth cycle free of drain writes, in step, so that the combiner's reads of all four
+  // stores go on at the rate of the halves.
+  always_ff @(posedge clk_core or negedge rst_top_n) begin
+    if (!rst_top_n) begin
+      drain_phase <= '0;
+    end else begin
+      drain_phase <= drain_phase + 2'd1;
+    end
+  end
 
   // Register ring
   cfg_ring u_cfg_ring (
@@ -516,6 +524,7 @@ module pucch_detector #(
       .rst_n        (rst_lane_n[i]),
       .flush        (flush),
       .test_mode    (test_mode),
+      .drain_gap    (drain_phase == 2'd3),
       .job_valid    (job_valid[i]),
       .job_ready    (job_ready[i]),
       .job_prb      (job_prb[3 * i +: 3]),
@@ -610,9 +619,6 @@ module pucch_detector #(
     assign corr_waddr[a] = store_addr[8 * SERVER +: 8];
     assign corr_wdata[a] = store_din[48 * SERVER +: 48];
     assign corr_wmask[a] = store_mask[48 * SERVER +: 48];
-    assign corr_wfull[a] = &corr_wmask[a];
-    assign corr_waddr_flat[8 * a +: 8] = corr_waddr[a];
-    assign corr_wdata_flat[48 * a +: 48] = corr_wdata[a];
 
     corr_store u_corr_store (
       .clk       (clk_core),
@@ -620,7 +626,7 @@ module pucch_detector #(
       .waddr     (corr_waddr[a]),
       .wdata     (corr_wdata[a]),
       .wmask     (corr_wmask[a]),
-      .rd_en     (corr_rd_en[a]),
+      .rd_en     (corr_rd_en),
       .rd_addr   (store_rd_addr),
       .rd_data   (corr_rd_data[a]),
       .bist_sel  (sram_bist_sel[8 + a]),
@@ -635,9 +641,9 @@ module pucch_detector #(
     assign store_rd_data[48 * a +: 48] = corr_rd_data[a];
   end
 
-  // Grant store reads when no store they name takes a lane write
-  assign store_rd_grant = store_rd_req && !(|(corr_we & store_rd_mask));
-  assign corr_rd_en = store_rd_grant ? store_rd_mask : 4'd0;
+  // Grant store reads only in cycles without lane writes
+  assign store_rd_grant = store_rd_req && !(|store_we);
+  assign corr_rd_en = store_rd_grant;
 
   // Combiner, detector and decoder
   mrc_detect #(
@@ -679,15 +685,7 @@ module pucch_detector #(
     .dl_prb          (dl_prb),
     .dl_scr          (dl_scr),
     .dec_busy        (dec_busy),
-    .done_valid      (done_valid),
-    .done_prb        (done_prb),
-    .done_ant        (done_ant),
-    .store_we        (corr_we),
-    .store_full      (corr_wfull),
-    .store_addr      (corr_waddr_flat),
-    .store_data      (corr_wdata_flat),
     .rd_req          (store_rd_req),
-    .rd_mask         (store_rd_mask),
     .rd_addr         (store_rd_addr),
     .rd_grant        (store_rd_grant),
     .rd_data         (store_rd_data),

@@ -95,6 +95,8 @@ module sequencer #(
 
   localparam int STEPS = 4 / LANES;
   localparam int BANKS = 3;
+  // One cycle short of the 163 cycles from the start of a PRB's last job to the end of a full drain with gaps
+  localparam int RELEASE_WAIT = 162;
 
   typedef enum logic [1:0] {
     DEC_IDLE,
@@ -238,6 +240,8 @@ module sequencer #(
   logic [1:0]  lane_step [LANES];
   logic [3:0]  prb_done [6];
   logic [7:0]  prb_complete;
+  logic [7:0]  release_wait;
+  logic [2:0]  release_prb;
   logic [1:0]  wlen_f1;
   logic [1:0]  wlen_f2;
   logic [1:0]  delta_shift;
@@ -410,10 +414,9 @@ module sequencer #(
   assign lanes_all_done = &(prb_complete[5:0] | prb_unused);
 
   // Walk each PRB again for its format 1 results, ahead of its completion
-  // A PRB's commands go out once its first drains have ended, so that the combiner holds them when the last drains
-  // write the stores. The combiner reads no antenna before its drain has ended.
   assign f_start = active_valid && !f_clear && !f_seg_running && !f_busy && !f_dropped && (f_next_prb <= prb_last);
-  assign f_due = f_out_valid && !f_out_fmt2 && (|prb_done[f_out_prb]);
+  assign f_due = f_out_valid && !f_out_fmt2 && prb_complete[f_out_prb]
+              && !((release_wait != 8'd0) && (release_prb == f_out_prb));
   assign f_seg_done = f_seg_running && !f_busy && !f_out_valid;
   assign f_done = f_dropped || ((f_next_prb == prb_total) && !f_seg_running);
 
@@ -797,6 +800,28 @@ module sequencer #(
       for (int i = 0; i < LANES; i++) begin
         if (done_valid[i] && (done_prb[3 * i +: 3] <= 3'd5)) begin
           prb_done[done_prb[3 * i +: 3]][done_ant[2 * i +: 2]] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // Hold a PRB's format 1 commands until a fixed time after its last jobs start
+  // Every PRB then starts combining when a full one would, a fixed time after its last jobs, whatever its resource
+  // count. A PRB with fewer resources drains sooner, and its results would otherwise come early.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_wait <= '0;
+      release_prb <= '0;
+    end else if (flush || start_lanes) begin
+      release_wait <= '0;
+    end else begin
+      if (release_wait != 8'd0) begin
+        release_wait <= release_wait - 8'd1;
+      end
+      for (int i = 0; i < LANES; i++) begin
+        if (job_valid[i] && job_ready[i] && !job_f2[i] && ((job_ant[2 * i +: 2] & 2'(STEPS - 1)) == 2'(STEPS - 1))) begin
+          release_wait <= 8'(RELEASE_WAIT);
+          release_prb <= job_prb[3 * i +: 3];
         end
       end
     end

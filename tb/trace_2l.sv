@@ -8,7 +8,6 @@ module trace_2l;
   longint read_waits;
   longint read_grants;
   longint list_waits [LANES];
-  int read_ahead_most;
   int queue_most;
   logic [7:0] complete_prev;
 
@@ -22,7 +21,6 @@ module trace_2l;
     read_grants = 0;
     for (int i = 0; i < LANES; i++) list_waits[i] = 0;
     complete_prev = '0;
-    read_ahead_most = 0;
     queue_most = 0;
   end
 
@@ -70,9 +68,7 @@ module trace_2l;
     if (pucch_detector_tb.dut.store_rd_req && !pucch_detector_tb.dut.store_rd_grant) read_waits++;
     if (pucch_detector_tb.dut.store_rd_grant) read_grants++;
 
-    // Occupancy of the combiner's queue, for the two-lane copy
-    if (int'(pucch_detector_tb.dut.u_mrc_detect.issue_pointer - pucch_detector_tb.dut.u_mrc_detect.feed_pointer) > read_ahead_most)
-      read_ahead_most = int'(pucch_detector_tb.dut.u_mrc_detect.issue_pointer - pucch_detector_tb.dut.u_mrc_detect.feed_pointer);
+    // Occupancy of the combiner's queue
     if (int'(pucch_detector_tb.dut.u_mrc_detect.alloc_pointer - pucch_detector_tb.dut.u_mrc_detect.retire_pointer) > queue_most)
       queue_most = int'(pucch_detector_tb.dut.u_mrc_detect.alloc_pointer - pucch_detector_tb.dut.u_mrc_detect.retire_pointer);
 
@@ -86,8 +82,8 @@ module trace_2l;
   end
 
   final begin
-    $display("TRACE totals: %0d store reads granted, %0d cycles of read requests refused, list waits lane 0 %0d lane 1 %0d, queue at most %0d entries, %0d of them read ahead",
-             read_grants, read_waits, list_waits[0], list_waits[1], queue_most, read_ahead_most);
+    $display("TRACE totals: %0d store reads granted, %0d cycles of read requests refused, list waits lane 0 %0d lane 1 %0d, queue at most %0d entries",
+             read_grants, read_waits, list_waits[0], list_waits[1], queue_most);
   end
 
 endmodule
