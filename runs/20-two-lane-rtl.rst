@@ -511,3 +511,280 @@ mutants, synthesis to cells and the layout flow. The new store read path
 a write and fall back to a full read in a way that a check would notice,
 although the runs with a queue of 2 to 8 entries go through that path and
 pass.
+
+Size without the entry queue
+----------------------------
+
+Synthesis of this RTL (``make 2l-synth``) gave 110,478 cells, 25,496 of them
+registers, against the sign-off limit of 93,000. Release 1.1's RTL with
+LANES = 2 gives 84,454. Of the 26,024 cells between the two, ``mrc_detect``
+held 18,650, the two ``mrc_half`` instances 3,012 and the top 1,981, where
+synthesis had placed the entry queue (16 entries of 192 data bits, each
+loaded from the write port or from the read data), the capture comparators
+and the read-out multiplexer. The queue cost about six cells a bit, so even a
+queue of half entries would have taken most of the margin.
+
+The combiner now reads the stores as release 1.1 does, with no data queue, and
+the lanes leave it room to read.
+
+* Both lanes skip every fourth cycle of a format 1 drain. The phase comes
+  from a two-bit counter in the top, so the free cycles of the two lanes
+  coincide. All four stores are then free in one
+  cycle of four, the rate of the halves, and the halves take each entry
+  straight from the stores. A drain of n users takes at most
+  n + (n + 2) / 3 cycles, and the lane holds a format 2 job after a format 1
+  job for that much longer.
+* The sequencer sends a PRB's format 1 commands when all four antennas are in
+  the stores, as release 1.1 does, and not before 162 cycles after the PRB's
+  last job was accepted. A full PRB's last drain with gaps ends 163 cycles
+  after that job. A PRB with fewer resources therefore starts combining when
+  a full one would, and the gaps between first results stay at the lanes' 168
+  cycles. A full PRB completes one cycle after the hold ends, so the hold
+  delays only PRBs with fewer resources.
+* ``rtl_2l/mrc_detect.sv`` is release 1.1's combiner with one addition kept
+  from the earlier changes, the threshold formed on a PRB's fourth noise
+  report. The entry queue, the write capture, the per-store read masks and
+  the combiner's record of drains are removed, and the top again grants a
+  read only in a cycle without lane writes.
+
+The third list bank and the result buffer's bypass stay. The derivative's
+copies are ``corr_lane.sv`` (gaps, format 2 hold), ``sequencer.sv`` (command
+release) and ``pucch_detector.sv`` (gap phase, release 1.1's read grant) in
+addition to ``mrc_detect.sv``, ``lane_list.sv`` and ``result_buffer.sv``.
+The section Queue depth above no longer applies.
+
+Each variant below was synthesized with ``make 2l-synth`` (cells and registers
+from the ``FLOW-040`` note) and simulated in Verilator from the derivative's
+file list with ``+period_ns=8.138``, with the named cases run alone. Each
+figure is ``prb_slot_cycles`` and ``f1_latency_cycles``. A pitch in
+parentheses is the exact mean from ``scripts/check_two_lane_bench.py``, and
+the others are the bench's rounded figure, which reads 168 only for a mean
+below 168.0. The rows of release 1.1 and of the committed RTL take their
+workload figures from the tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Cells
+     - Registers
+     - workload
+     - worst_page
+     - late_list
+     - prb4_2l
+   * - Release 1.1 RTL, LANES = 2
+     - 84,454
+     - 21,037
+     - 168, 1,259
+     - (214.44), 1,384
+     - (181.78), 1,289
+     - (192.0), 738
+   * - Committed, queue of 16
+     - 110,478
+     - 25,496
+     - 169, 1,207
+     - (168.0), 1,207
+     - 169, 1,207
+     - 178, 545
+   * - A, release 1.1's combiner, no gaps, no hold
+     - 86,840
+     - 21,516
+     - 168, 1,233
+     - 205, 1,327
+     - 172, 1,233
+     - 188, 654
+   * - B, gaps always, every drain padded to 36 users
+     - 86,332
+     - 21,518
+     - 168, 1,245
+     - (167.67), 1,245
+     - (167.78), 1,245
+     - (186.75), 753
+   * - C, B with gaps only while the combiner holds entries
+     - 86,742
+     - 21,518
+     - 168, 1,233
+     - 171, 1,242
+     - 168, 1,233
+     - 187, 705
+   * - D, gaps always, every PRB held (this run)
+     - 85,870
+     - 21,529
+     - 168, 1,245
+     - 168, 1,245
+     - 168, 1,245
+     - 187, 747
+   * - E, D without holding the slot's last PRB
+     - 86,575
+     - 21,529
+     - 168, 1,245
+     - 168, 1,245
+     - 168, 1,245
+     - 166, 663
+   * - F, E with gaps only while the combiner holds entries
+     - 86,515
+     - 21,529
+     - (165.0), 1,233
+     - (167.11), 1,243
+     - (166.56), 1,233
+     - (165.25), 663
+
+Variant A shows that the store reads alone cannot keep up, because both lanes
+block all four stores for 36 cycles of every 84. Padding every drain (B) or
+holding every PRB (D) also delays a small last PRB of a slot, and with it the
+retirement of the slot and the start of the next, which raised the latency
+of ``prb4_2l`` to 753 and 747 cycles. E and F release the last PRB as soon
+as it is complete. In C the last drains of a PRB take 36 to 48 cycles
+depending on the combiner, so the worst page's first results drift apart.
+The hold in the sequencer does not depend on the drains' length. The
+synthesized count moves by several hundred cells between variants with
+almost the same logic, so the columns differ within that noise. All 12 runs
+of the design description passed for every variant.
+
+D is kept. E and F release the slot's last PRB at once, and F leaves out
+the gaps while the combiner is idle. Both save 12 cycles of the workload's
+latency, but they bring the last PRB's first result sooner than the lanes'
+cadence, which lowers the bench's pitch figure of every slot (165.0 on the
+workload in F) without any change in throughput, and F adds a path from the
+combiner's state to both lanes' drains. In D every PRB follows one rule,
+each drain has the same gaps, and the figures follow from the lanes' 168
+cycles: the workload and the worst page both give 168 cycles per PRB-slot
+and 1,245 cycles of latency.
+
+Split by unit of this run's synthesis (``scripts/cells_by_unit.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1, LANES = 2
+     - Queue of 16
+     - This run
+   * - Correlator lanes
+     - 50,880
+     - 52,370
+     - 51,284
+   * - Channel estimator, combiner, detector and RM decoder
+     - 18,645
+     - 40,410
+     - 18,928
+   * - Memory wrappers with capture registers
+     - 3,165
+     - 3,134
+     - 3,182
+   * - Descriptor table and result buffer
+     - 1,562
+     - 2,259
+     - 1,659
+   * - Input writer, ring, BIST access, resets and clock gates
+     - 1,643
+     - 1,650
+     - 1,638
+   * - Sequencer, cyclic-shift generator and top
+     - 8,545
+     - 10,641
+     - 9,165
+   * - Total
+     - 84,440
+     - 110,464
+     - 85,856
+
+The totals leave out the 14 SRAMs, which the ``FLOW-040`` count holds
+(85,870 here). The synthesis estimate meets the clock with 0.15 ns to spare.
+
+Tail of this run
+~~~~~~~~~~~~~~~~
+
+``tb/trace_2l.sv`` now follows the combiner as it stands, without the count
+of entries read ahead. Parts of slot 0 of ``workload`` from
+``make two-lane-trace``:
+
+.. code-block:: text
+
+   workload slot 0 PRB 5: slot end to first job 2, first job to last job (12 jobs) 924,
+   last job to first result of the last PRB 176, first to last result of the last PRB
+   (36 results) 140, last result to its output 1, total 1243; last job to its last
+   drain 163; job gaps other than 84: none
+   TRACE totals: 1020 store reads granted, 18 cycles of read requests refused,
+   list waits lane 0 0 lane 1 0, queue at most 4 entries
+
+Trace lines of the tail of slot 0:
+
+.. code-block:: text
+
+   TRACE 2033 job lane 0 prb 5 ant 0 users 36
+   TRACE 2071 prb_complete mask 011111
+   TRACE 2113 f1_command prb 4 index 57
+   TRACE 2117 job lane 0 prb 5 ant 1 users 36
+   TRACE 2141 output type 0 slot 0 prb 4 index 61
+   TRACE 2196 drain_done lane 0 prb 5 ant 0
+   TRACE 2280 drain_done lane 0 prb 5 ant 1
+   TRACE 2281 prb_complete mask 111111
+   TRACE 2282 f1_command prb 5 index 62
+   TRACE 2293 push type 0 slot 0 prb 5 index 62
+   TRACE 2433 push type 0 slot 0 prb 5 index 97
+   TRACE 2434 output type 0 slot 0 prb 5 index 97
+
+PRB 4 (5 resources) is held from cycle 2,071 to 2,113 by the sequencer. The
+last PRB's drains, with their gaps, end 163 cycles after its last job, and its
+commands follow as soon as it is complete. Its 36 results take 140 cycles.
+The latency is 1,245 against 1,207 with the queue of 16, and the lanes still
+take 168 cycles per PRB-slot.
+
+Figures of this run
+~~~~~~~~~~~~~~~~~~~
+
+From ``signoff run signoff/pucch_detector_2l.toml --only bench`` on commit
+27d18cf, every run's ``FIGURE`` lines (printed pitch, latency):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - workload
+     - PASS, 168, 1,245
+   * - apply_race,stall
+     - PASS, 168, 1,245
+   * - backpressure
+     - PASS, 115, 508
+   * - bist
+     - PASS, 168, 1,245
+   * - f1_shifts,delay
+     - PASS, 168, 1,245
+   * - f2_full,scramble
+     - PASS, 168, 1,220
+   * - dtx_full,s_odd
+     - PASS, 168, 1,244
+   * - tags,page_loss
+     - PASS, 168, 1,272
+   * - reset_core,reset_ring
+     - PASS, 168, 1,245
+   * - test_mode
+     - PASS, 168, 1,244
+   * - prb4,prb4_2l,late_list
+     - PASS, 172, 1,245
+   * - worst_page
+     - PASS, 168, 1,245
+
+``make two-lane-bench`` passes: the worst page gives an exact mean of
+167.8889 (1,511/9) and 1,245 cycles, ``late_list`` the same, and
+``prb4_2l`` 186.25 and 747 cycles. ``make two-lane-bench-broken`` still
+reports ``the check fails on the unchanged two-lane RTL`` (214.4444 and
+1,384).
+
+Walk-ahead margins were measured again on ``prb4_2l`` with variant F, not
+with D, using the same monitor and a copy of the sequencer with ``l_choose``
+tied to 0, both in the build folder only. With the walk ahead, page 1 is released in cycle 1,700 and the
+writer checks it for slot 11 in cycle 1,773, accepted 73 cycles after the
+release (83 before this change, 74 in release 1.1). Without it the page is
+released in 1,888 and slot 11 is refused in 1,840, 48 cycles before the
+release, and the run ends with BENCH FAIL (90 of 114 words, one dropped
+slot).
+
+Not run on this RTL here: the layout flow, gate-level simulation,
+equivalence, coverage and mutants, which the derivative's first full pass
+runs, and the walk-ahead margins of D. The longer hold of format 2 jobs after a format 1 drain is not exercised by
+any run, since every run of the design description also passes with that
+hold removed, so no run places a format 2 job right after a format 1 job in
+a lane.
