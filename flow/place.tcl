@@ -289,8 +289,61 @@ proc share_ties {} {
 # Buffer the ports, so that no port meets logic directly
 buffer_ports -inputs -outputs
 
+# Keep each listed unit in its channel, north or south of the SRAM band and west of its east end
+# Left alone, placement put half of each of the derivative's lanes on the far side of the band from its banks
+# and stores.
+if {[llength $unit_channels] > 0} {
+    set block [ord::get_db_block]
+    set band_boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && ![string match *512x32* [[$inst getMaster] getName]]} {
+            set box [$inst getBBox]
+            lappend band_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    set band_south [tcl::mathfunc::min {*}[lmap box $band_boxes { lindex $box 1 }]]
+    set band_north [tcl::mathfunc::max {*}[lmap box $band_boxes { lindex $box 3 }]]
+    set band_east [tcl::mathfunc::max {*}[lmap box $band_boxes { lindex $box 2 }]]
+    set core [$block getCoreArea]
+    set gap [ord::microns_to_dbu $macro_halo_um]
+    set east [expr {$band_east + [ord::microns_to_dbu $channel_east_reach_um]}]
+    set region_index 0
+    foreach {prefix side} $unit_channels {
+        if {$side eq "south"} {
+            set box [list [$core xMin] [$core yMin] $east [expr {$band_south - $gap}]]
+        } else {
+            set box [list [$core xMin] [expr {$band_north + $gap}] $east [$core yMax]]
+        }
+        set region [odb::dbRegion_create $block channel_[incr region_index]]
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region channel_$region_index]
+        set members 0
+        foreach inst [$block getInsts] {
+            if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} {
+                $group addInst $inst
+                incr members
+            }
+        }
+        puts [format "place: %d cells of %s kept %s of the band, in (%.0f, %.0f) to (%.0f, %.0f)" $members $prefix $side \
+            {*}[lmap value $box { ord::dbu_to_microns $value }]]
+    }
+}
+
 # Place with timing
 global_placement -timing_driven -density $place_density
+
+# Lift the channels and place again from there, so that other cells may join the lanes
+# Spare groups, tie cells and buffers stay out of a region's boxes, and the fenced placement left 381 spare groups
+# beyond their reach and setup 3 ns short.
+if {[llength $unit_channels] > 0} {
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach group [$region getGroups] {
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+    global_placement -timing_driven -incremental -density $place_density
+}
 write_db $out_dir/global.odb
 
 # Put spare cells over the logic, for metal-only changes later

@@ -63,6 +63,9 @@ set scan_enable_port scan_en
 
 # Global placement
 set place_density 0.60
+# Units kept in a channel by name prefix and side, and how far east of the band the channels reach
+set unit_channels {}
+set channel_east_reach_um 30.0
 # Share a tie cell among at most 8 tied pins of one value, the kit's fanout limit, within a short reach of each other
 set tie_share_pins 8
 set tie_share_reach_um 20.0

@@ -15,9 +15,12 @@ REVB_INPUTS := $(REVB_SDC) $(REVB_SHIFT_SDC) constraints/func.sdc constraints/sh
 	flow/rc.tcl flow/eco_revb.tcl $(REVB_CONFIG) $(REVB_LIMITS)
 REVB_CHECKS := $(CHECKS)/revb
 
-.PHONY: revb check-revb check-revb-broken check-revb-floorplan check-revb-floorplan-broken check-revb-place check-revb-place-broken \
+.PHONY: revb revb-def check-revb check-revb-broken check-revb-floorplan check-revb-floorplan-broken check-revb-place check-revb-place-broken \
 	scan-flush-revb scan-flush-revb-broken four-state-revb four-state-revb-broken equivalence-revb equivalence-revb-broken
 revb: $(REVB_FINAL)/final.gds
+
+# Revision B's routed layout without its GDS
+revb-def: $(REVB_FINAL)/final.def
 
 # One ECO pass (name, input folder with final.odb and final.def, output folder)
 # Sign-off reads the pass's input through the folder view, whose link gives it the layout under revision B's [files]
