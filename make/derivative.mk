@@ -13,3 +13,14 @@ DERIVATIVE_MAKE := $(MAKE) --no-print-directory BUILD=build/flow2l RTL='$(DERIVA
 # Any target of the flow or its checks, prefixed with 2l-, on the derivative
 2l-%:
 	+$(DERIVATIVE_MAKE) $*
+
+# The floorplan check must fail with each unit's channel swapped
+.PHONY: two-lane-channels-broken
+two-lane-channels-broken:
+	@mkdir -p build/checks2l
+	@if python3 scripts/check_floorplan.py --def build/flow2l/place/place.def $(addprefix --settings ,$(DERIVATIVE_SETTINGS)) \
+		--break-channels > build/checks2l/channels_broken.log 2>&1; then \
+		echo "two-lane-channels-broken: FAIL, the swapped channels went unnoticed"; exit 1; fi
+	@grep -q '^FAIL g_lane\[0\]\.: .* north of the SRAM band' build/checks2l/channels_broken.log || \
+		{ echo "two-lane-channels-broken: FAIL, lane 0 not named"; exit 1; }
+	@echo "two-lane-channels-broken: PASS, the floorplan check fails with the lanes' channels swapped"

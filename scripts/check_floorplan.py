@@ -159,6 +159,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", action="append", required=True, help="settings files, later ones overriding")
     parser.add_argument("--limits", default="signoff/pucch_detector.limits.toml")
+    parser.add_argument("--break-channels", action="store_true", help="swap each unit's channel, which must fail")
     args = parser.parse_args()
     report = Report()
 
@@ -259,6 +260,19 @@ def main():
         north_channel = north_bottom - max(boxes[n][3] for n in upper)
         report.check(abs(south_channel - north_channel) <= 2 * row_height,
                      f"logic channels {south_channel:.0f} and {north_channel:.0f} um")
+
+        # Units in their channels, north or south of the band
+        channels = settings.get("unit_channels", [])
+        channels = channels if isinstance(channels, list) else channels.split()
+        band_south = min(boxes[n][1] for n in spine)
+        band_north = max(boxes[n][3] for n in spine)
+        for prefix, side in zip(channels[0::2], channels[1::2]):
+            if args.break_channels:
+                side = "north" if side == "south" else "south"
+            places = [c["at"] for name, c in components.items() if name.replace("\\", "").startswith(prefix) and c["at"]]
+            inside = sum(1 for x, y in places if (y < band_south if side == "south" else y > band_north))
+            report.check(bool(places) and inside >= 0.95 * len(places),
+                         f"{prefix}: {inside} of {len(places)} cells {side} of the SRAM band, at least 95 %")
 
     # Keep-outs
     halo = float(settings["macro_halo_um"])
