@@ -45,6 +45,12 @@ step check-floorplan make check-floorplan
 step equivalence make placed-netlist equivalence CHECK_NETLIST=build/checks/place.v EQUIVALENCE_HINTS=1
 step early signoff run signoff/pucch_detector.toml --early build/flow/place/place.def --out build/ci/early
 
+# Two-lane derivative
+step 2l-config signoff validate signoff/pucch_detector_2l.toml
+step 2l-revb-config signoff validate signoff/pucch_detector_2l_revb.toml
+step 2l-function signoff run signoff/pucch_detector_2l.toml --only lock,design,bench --out build/ci/signoff_2l
+step 2l-bench make two-lane-bench two-lane-bench-broken two-lane-bench-broken-monitor
+
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"
 fi
