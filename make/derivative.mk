@@ -8,7 +8,8 @@ DERIVATIVE_SETTINGS := flow/settings.tcl flow/settings_2l.tcl
 DERIVATIVE_MAKE := $(MAKE) --no-print-directory BUILD=build/flow2l RTL='$(DERIVATIVE_RTL)' SETTINGS='$(DERIVATIVE_SETTINGS)' \
 	SIGNOFF_CONFIG=signoff/pucch_detector_2l.toml CHECKS=build/checks2l EQUIVALENCE_RTL='$(DERIVATIVE_RTL)' \
 	REVB=build/revb2l REVB_START=build/flow2l/final REVB_CONFIG=signoff/pucch_detector_2l_revb.toml \
-	REVB_LIMITS=signoff/pucch_detector_2l.limits.toml
+	REVB_LIMITS=signoff/pucch_detector_2l.limits.toml PATHS=build/paths2l PATHS_CONFIG=signoff/pucch_detector_2l.toml \
+	FINAL_DIR=build/flow2l/final PATHS_SYNTH_DIR=build/flow2l/synth
 
 # Any target of the flow or its checks, prefixed with 2l-, on the derivative
 2l-%:
