@@ -275,3 +275,64 @@ reviewed in the same way before its work began.
      - The start's Activ and TopMetal1 fill is taken over; the GDS is
        compared with its start's on every base layer and TopMetal1.
      - ``make compare-gds-a1``, ``make compare-gds-b1``
+
+Two-lane derivative
+-------------------
+
+The plan of the two-lane derivative ``pucch_detector_2l`` was reviewed in
+the same way before its work began. The bench runs named here are those of
+the derivative's design description, ``design_2l.json``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Both lanes drain in the same cycles, and the combiner's read of the
+       four stores is granted only in a cycle without a lane write, so 24
+       reads fit in 168 cycles against up to 36 resources in a PRB. A page
+       of 128 format 1 resources with 20, 36, 36 and 36 in PRBs 2 to 5
+       gives about 215 cycles per PRB-slot and 1,400 cycles of latency.
+     - serious
+     - Each lane leaves every fourth cycle of a drain free of writes, in
+       step with the other, so the combiner reads once every 4 cycles, the
+       halves' rate. A queue of store data was tried first and took 24,000
+       cells.
+     - ``worst_page`` (run 20: 215 cycles per PRB-slot and 1,384 cycles
+       of latency before, 167.9 and 1,245 after); ``make two-lane-bench``,
+       which fails on the unchanged two-lane RTL
+       (``make two-lane-bench-broken``)
+   * - D2
+     - The locked bench passes the two-lane design with D1 in it. The close
+       slots of ``prb4`` come about 80 cycles after one lane releases bank
+       1, and two lanes release it about 336 cycles sooner, so a broken walk
+       ahead still lets the slot in.
+     - serious
+     - New generated runs for two-lane timing beside the locked ones.
+     - ``worst_page``, ``prb4_2l`` and ``late_list``, named in the
+       derivative's runs; without the walk ahead ``prb4_2l`` loses a slot
+       (run 20)
+   * - D3
+     - A change in ``rtl/`` for the derivative gives new A, B, A1 and B1
+       layouts, stops the metal-only patch on a rejected hunk and changes
+       the modules that the mutant proofs replace.
+     - serious
+     - ``rtl/`` stays as released. The derivative's own copies of the
+       modules that it changes stand in ``rtl_2l/`` and its design
+       description lists them in place of the originals.
+     - ``rtl/`` unchanged since release 1.1; revision A rebuilt byte for
+       byte after each change to a shared flow script (run 21)
+   * - D4
+     - Each lane's list banks are freed only when their PRB completes, so
+       at two lanes a long list on a late PRB has about 100 cycles to be
+       walked and stalls both lanes.
+     - moderate
+     - A third list bank per lane if a legal page needs more than 168
+       cycles per PRB-slot.
+     - ``late_list`` (run 20: the late PRB's first job 113 cycles after
+       the job before it with two banks, 84 with three)

@@ -1090,3 +1090,195 @@ uses holds its value with a mux on D (review finding C2). The groups are
 placed after global placement by ``flow/spares.tcl``, which reads the free
 rows from the floorplan, and ``make check-spares`` checks the reach at
 every logic cell of a layout.
+
+Two-lane derivative
+-------------------
+
+``pucch_detector_2l`` is the same block at LANES = 2, closed in its own
+outline to 168 cycles per PRB-slot and at most 1,300 cycles of format 1
+latency, with revision A's other limits. Its revision B,
+``pucch_detector_2l_revb``, is revision B's ECO, unchanged, on its routed
+layout. The function, the ports, the bench, the model and this
+specification are release 1.1's. The receive-chain exclusion stays a
+metal-only option of release 1.1 and is not in the derivative's RTL.
+
+The RTL of release 1.1 stays as released. The derivative's own copies of
+the modules that it changes stand in ``rtl_2l`` and its design description,
+``design_2l.json``, lists them in place of the originals.
+
+.. list-table:: Modules of the derivative
+   :header-rows: 1
+
+   * - Module
+     - Change
+   * - ``pucch_detector``
+     - LANES = 2, the lanes' common drain-gap phase
+   * - ``corr_lane``
+     - drain writes skip every fourth cycle; a format 2 job waits for a
+       gapped format 1 drain
+   * - ``lane_list``
+     - a third list bank
+   * - ``sequencer``
+     - PRB p in list bank p mod 3; a PRB's format 1 commands no sooner
+       than 162 cycles after its last jobs start
+   * - ``mrc_detect``
+     - a PRB's threshold formed on its fourth noise report
+   * - ``result_buffer``
+     - a word passes straight to the output when no older word is held
+
+Sequencing with two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Lane 0 serves antennas 0 and 1, and lane 1 antennas 2 and 3. The sequencer
+issues each PRB's jobs to both lanes at once, so each lane takes 84 cycles
+per antenna job and the two give 168 cycles per PRB-slot, with no margin.
+
+Both lanes drain a job into the stores in the same cycles. The combiner
+reads all four stores at one address, and a read is granted only in a cycle
+without a lane write. Each drain therefore leaves every fourth cycle free of
+writes, at a phase common to both lanes, so a read is granted at least once
+every four cycles, the rate of the halves. A drain of n resources takes
+n + (n + 2) / 3 cycles, and a lane holds a format 2 job after a format 1
+job for that long. Without the gaps, the reads of a full PRB fall behind by
+24 of 36 in each PRB-slot (review finding D1).
+
+The sequencer sends a PRB's format 1 commands to the combiner once all four
+antennas are in the stores and no sooner than 162 cycles after its last jobs
+start. A full PRB completes one cycle after that, so every PRB starts
+combining a fixed time after its last jobs, whatever its resource count.
+
+Each lane has three list banks, and PRB p uses bank p mod 3. A bank is freed
+when its PRB is complete, so the list of PRB p can be walked while PRBs
+p - 2 and p - 1 are in the lanes. With two banks a list of 120 descriptors on
+a late PRB held the lanes 29 cycles (review finding D4).
+
+The combiner forms a PRB's threshold product when the PRB's fourth noise
+report arrives, ahead of its first resource, and the result buffer passes a
+word straight to its output register when it holds no older word.
+
+Throughput and latency with two lanes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The workload's tail after the lanes' last job, measured by
+``make two-lane-trace``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - End of the slot to the lanes' first job
+     - 2
+   * - Lanes, 12 jobs of 84 on each lane
+     - 1,008
+   * - End of the last job to the last PRB's first result, its gapped drain of 36 resources included
+     - 92
+   * - Last PRB's 36 results, one every 4 cycles
+     - 140
+   * - Last result to the output
+     - 1
+   * - Total
+     - 1,243
+
+The bench counts from the slot's last grid write and gives 1,245 cycles
+against the limit of 1,300. One lane gives 2,321.
+
+.. list-table:: Bench figures of the derivative
+   :header-rows: 1
+
+   * - Run
+     - Cycles per PRB-slot
+     - Format 1 latency
+   * - ``workload`` (the limits)
+     - 168
+     - 1,245
+   * - ``worst_page``
+     - 167.9 (exact mean)
+     - 1,245
+   * - ``late_list``
+     - 167.9 (exact mean)
+     - 1,245
+   * - ``prb4_2l``
+     - 186.25 (exact mean, no limit)
+     - 747
+
+The bench prints the mean gap as ``longint'(mean + 0.5)``, a conversion that
+already rounds, so a mean of exactly 168 prints 169 and a printed figure N
+means a mean from N - 1 to N. ``make two-lane-bench`` therefore forms the
+exact mean of the worst page from the cycle of each result word and holds
+it to 168 cycles, and its latency to 1,300.
+
+Size of the derivative
+~~~~~~~~~~~~~~~~~~~~~~
+
+The size check allows 1.5 x 62,000 = 93,000 cells. Synthesis by unit
+(``scripts/cells_by_unit.py``, SRAMs left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - One lane, release 1.1
+     - Two lanes, release 1.1's RTL at LANES = 2
+     - Two lanes, the derivative
+   * - Correlator lanes
+     - 25,922
+     - 50,880
+     - 51,284
+   * - Channel estimator, combiner, detector and RM decoder
+     - 18,430
+     - 18,645
+     - 18,928
+   * - Memory wrappers with capture registers
+     - 3,161
+     - 3,165
+     - 3,182
+   * - Descriptor table and result buffer
+     - 1,565
+     - 1,562
+     - 1,659
+   * - Input writer, ring, BIST access, resets and clock gates
+     - 1,646
+     - 1,643
+     - 1,638
+   * - Sequencer, cyclic-shift generator and top
+     - 7,443
+     - 8,545
+     - 9,165
+   * - Total
+     - 58,167
+     - 84,440
+     - 85,856
+
+The derivative has 21,529 registers. A queue of 16 resources of 192 bits
+in the combiner, the first fix of D1, took synthesis to 110,478 cells and
+was replaced by the drain gaps.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative keeps the floorplan above in a larger outline. The grid banks
+of antennas 2 and 3 form the north row and those of antennas 0 and 1 the
+south row, the spine holds stores 2 and 3 and the descriptor table above and
+stores 0 and 1 and the result buffer below, from x = 420 um to 2,070 um, and
+the pins stand on the same edges. Lane 0 and the combiner half of antennas 0
+and 1 are kept in the south channel, and lane 1 and the other half in the
+north channel, west of the spine's east end. A first global placement holds
+them there, and the channels are then lifted for an incremental placement,
+so that spares, tie cells and buffers can join them. Unfenced, placement put
+about half of each lane on the far side of the band from its banks and
+stores. The input writer stays beside the ``re_`` pins and along the bank
+rows, and the detector, decoder, sequencer, ring and BIST logic fill the
+east region. ``make 2l-check-floorplan`` holds 95 % of each unit's cells on
+its side of the band.
+
+The spare pool follows release 1.1's method (section Spare cells) for the
+same patch, with 25 % margin on every count at the worst point: every point
+of the logic must have within 150 um at least 5 flip-flops, 9 muxes, 5
+buffers, 2 inverters and AND capacity for 40 gates. Five groups meet every
+count, so the cover asks for five group sites within 140 um of every point.
+The clock tree, scan chains and tie cells follow release 1.1's methods. A
+trunk whose loads lie beside the west end of the band, within its height,
+runs out to a line beside the band, along it and back, where no L-shaped
+trunk misses the macros. The ``clk_core`` flip-flops form seven chains of
+3,126 or 3,127 and the ring's flip-flops chain 7 of 262.
