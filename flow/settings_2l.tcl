@@ -1,9 +1,9 @@
 # Layout settings of the two-lane derivative
 
 # Floorplan
-# Size the core for revision B's cells: 2.33 mm2 on the first full layout, with 0.02 mm2 for the lanes' channels, 0.01 mm2 for
-# the spares of the larger core and 0.02 mm2 for the placement's spread
-set cell_area_um2 2380000
+# Size the core for revision B's cells, 2.39 mm2, with 0.06 mm2 of room for B's repairs
+# In a core sized for 2.38 mm2, A's layout came to 56.0 % and B's ECO stopped at 56.1 % with slew repairs to do.
+set cell_area_um2 2450000
 set spine_west_um 420.0
 set spine_east_um 2070.0
 
