@@ -968,6 +968,30 @@ def run_stall():
     return case.finish()
 
 
+def run_f2_round():
+    cfg = replace(base_config(31), in_shift=2, f1_shift=4, f2_shift=4, soft_shift=7, thr_f2=192)
+    case = Case('f2_round', 121, cfg, [
+        'Format 2 and the noise code scaled with f1_shift and f2_shift at 4, where the',
+        'scaler rounds by adding bit 3. The other runs use shifts of 0 to 3. in_shift 2 and',
+        'soft_shift 7 keep the values and soft bits near their usual size, and thr_f2 is',
+        'lowered to match. Subframe 0 has 36 format 2 resources at A = 13 in PRBs 0 to 2 of',
+        'the even slot and PRBs 3 to 5 of the odd slot, with format 1 resources beside them',
+        'for the noise estimate, so both lanes scale format 2 values and noise codes.',
+        'Subframe 2 has 24 format 2 resources with A from 1 to 13 in PRBs 1 and 2 and PRBs',
+        '3 and 4, and 36 format 1 resources in PRBs 0 and 5.',
+    ])
+    start(case, cfg)
+    rng = case.rng
+    f2 = f2_users(rng, ([0, 1, 2], [3, 4, 5]), 36, (13,))
+    plans = subframe_plans(case, f2, [(f1_users(rng, 4, 1, count=6), None)], [(f1_users(rng, 1, 1, count=6), None)])
+    run_subframe(case, 0, plans)
+    f2 = f2_users(rng, ([1, 2], [3, 4]), 24, tuple(range(1, 14)))
+    even = [(f1_users(rng, 0, 1, count=36), None), (f1_users(rng, 5, 1, count=36), None)]
+    odd = [(f1_users(rng, 0, 1, count=36), None), (f1_users(rng, 5, 1, count=36), None)]
+    run_subframe(case, 2, subframe_plans(case, f2, even, odd))
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
@@ -982,7 +1006,7 @@ def trim(plan, per_prb):
 
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
         run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode, run_scramble, run_delay, run_page_loss,
-        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list]
+        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round]
 
 
 def main():

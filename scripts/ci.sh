@@ -50,6 +50,7 @@ step 2l-config signoff validate signoff/pucch_detector_2l.toml
 step 2l-revb-config signoff validate signoff/pucch_detector_2l_revb.toml
 step 2l-function signoff run signoff/pucch_detector_2l.toml --only lock,design,bench --out build/ci/signoff_2l
 step 2l-bench make two-lane-bench two-lane-bench-broken two-lane-bench-broken-monitor
+step 2l-mutant-proofs make mutant-proofs-2l
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed: ${failures[*]}"

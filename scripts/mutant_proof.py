@@ -1,6 +1,7 @@
 # Formal proofs of the surviving mutants with Yosys and SymbiYosys
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -13,12 +14,17 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CELLS = "tests/cases/mutants/cells.sv"
 SOLVER = "yices"
 MACRO_PORTS = ["A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN", "A_BM"]
+DESIGN_FILES = []
 
 
 def rtl_files(replace=None, extra=()):
-    """The RTL in elaboration order, with one file swapped for a mutant copy."""
-    names = sorted(name for name in os.listdir(os.path.join(ROOT, "rtl")) if name.endswith(".sv"))
-    files = ["rtl/pucch_pkg.sv"] + [f"rtl/{name}" for name in names if name != "pucch_pkg.sv"]
+    """The RTL in elaboration order, with one file swapped for a mutant copy. A derivative's design file gives its
+    own list, in which copies of some modules stand in for those of rtl/."""
+    if DESIGN_FILES:
+        files = list(DESIGN_FILES)
+    else:
+        names = sorted(name for name in os.listdir(os.path.join(ROOT, "rtl")) if name.endswith(".sv"))
+        files = ["rtl/pucch_pkg.sv"] + [f"rtl/{name}" for name in names if name != "pucch_pkg.sv"]
     if replace:
         original, copy = replace
         if original not in files:
@@ -381,11 +387,21 @@ def prove(proof, broken, budget):
 def main():
     parser = argparse.ArgumentParser(description="Prove the surviving mutants equal to the RTL")
     parser.add_argument("--table", default="tests/cases/mutants/proofs.toml")
+    parser.add_argument("--design", help="design file of a derivative, whose file list replaces rtl/")
     parser.add_argument("--only", help="comma-separated keys of the proofs to run")
     parser.add_argument("--broken", action="store_true",
                         help="prove the non-equivalent copies instead, each of which must give a counterexample")
     parser.add_argument("--budget", type=int, default=600, help="seconds for each proof")
     arguments = parser.parse_args()
+
+    # Take the derivative's RTL files, which must all exist
+    if arguments.design:
+        with open(os.path.join(ROOT, arguments.design)) as design:
+            DESIGN_FILES[:] = [name for name in json.load(design)["files"] if name.endswith(".sv")]
+        if not DESIGN_FILES:
+            raise ValueError(f"{arguments.design} lists no RTL files")
+        check_files(DESIGN_FILES)
+        print(f"mutant-proofs: RTL of {arguments.design}, {len(DESIGN_FILES)} files", flush=True)
     with open(os.path.join(ROOT, arguments.table), "rb") as table:
         proofs = tomllib.load(table)["proof"]
     if arguments.only:
