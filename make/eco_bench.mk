@@ -4,8 +4,10 @@ ECO_SRC ?= build/eco/src
 ECO_BENCH ?= build/eco/bench
 ECO_CASES := $(ECO_SRC)/tests/cases
 ECO_NEW_CASES := antenna_interferer antenna_count antenna_all_off antenna_apply
+# The two-lane derivative's runs are no part of release 1.1's bench
+ECO_DERIVATIVE_CASES := worst_page prb4_2l late_list f2_round
 ECO_OLD_CASES := workload \
-	$(filter-out workload,$(notdir $(patsubst %/schedule.txt,%,$(wildcard tests/cases/*/schedule.txt))))
+	$(filter-out workload $(ECO_DERIVATIVE_CASES),$(notdir $(patsubst %/schedule.txt,%,$(wildcard tests/cases/*/schedule.txt))))
 ECO_UNPATCHED_RTL ?= rtl
 ECO_RUN_SECONDS ?= 300
 

@@ -88,7 +88,7 @@ def main():
             print("check_spares: FAIL, no group lies in the box to remove", flush=True)
             return 1
         def_file = args.broken_def
-    print(f"check_spares: reading {" and ".join(args.settings)} and {def_file}", flush=True)
+    print(f"check_spares: reading {' and '.join(args.settings)} and {def_file}", flush=True)
     design = read_def(def_file)
     components = design["components"]
     unknown = sorted({c["master"] for c in components.values()} - set(masters))
