@@ -1282,3 +1282,20 @@ trunk whose loads lie beside the west end of the band, within its height,
 runs out to a line beside the band, along it and back, where no L-shaped
 trunk misses the macros. The ``clk_core`` flip-flops form seven chains of
 3,126 or 3,127 and the ring's flip-flops chain 7 of 262.
+
+Outline of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core is sized as release 1.0's was, from the cell area after the tree,
+repair and revision B's cells, plus the macros, at 56 %. The first full
+layout had 2.33 mm2 of cells unfenced and 2.38 mm2 with the lanes in their
+channels, whose placement times harder and takes more repair and hold
+cells. In a core sized for 2.38 mm2 it came to 56.0 %, and revision B's ECO
+then stopped at the 56 % cap with slew repairs left to do. The outline is
+therefore sized for 2.45 mm2: revision B's 2.39 mm2 and 0.06 mm2 of room for
+its repairs. The core is (2.45 + 1.02) / 0.56 = 6.20 mm2, or 3,048.96 x
+2,033.64 um at 1.5:1 on the site and row grid. With the grid margin of
+10.08 x 11.34 um the die is 3,069.12 x 2,056.32 um, 6,311,093 um2. In it the
+derivative routes at 55.0 % and revision B at 55.06 %. This outline is
+frozen with the derivative's RTL, to be locked as the limit on the die
+area.

@@ -25,3 +25,8 @@ two-lane-channels-broken:
 	@grep -q '^FAIL g_lane\[0\]\.: .* north of the SRAM band' build/checks2l/channels_broken.log || \
 		{ echo "two-lane-channels-broken: FAIL, lane 0 not named"; exit 1; }
 	@echo "two-lane-channels-broken: PASS, the floorplan check fails with the lanes' channels swapped"
+
+# The derivative from the RTL to GDS, then its and its revision B's sign-off runs and own checks
+.PHONY: signoff-2l
+signoff-2l: 2l-layout
+	bash scripts/signoff_2l.sh

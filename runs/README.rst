@@ -13,7 +13,9 @@ register"). A later RTL change needs a reason from a report, a review or a
 failing test, named in its commit. Two such changes followed: the fixes of
 the second review's findings R19 to R24 (run 10), and the queued cyclic-shift
 generator for a hang that a probe of the bench found (run 11). The RTL of run
-11 is frozen again.
+11 is frozen again. The two-lane derivative's RTL, its copies in ``rtl_2l``
+with ``rtl``, is frozen from run 21 on, as it stands at commit 27d18cf, under
+the same rule.
 
 .. list-table::
    :header-rows: 1
@@ -186,3 +188,19 @@ generator for a hang that a probe of the bench found (run 11). The RTL of run
      - 0
      - 0
      - A 55.1 %, B 55.3 %
+   * - 20 the derivative's RTL
+     - bench runs of the derivative's RTL, from LANES = 2 to the gapped drains
+     - not laid out
+     -
+     -
+     -
+     -
+     - 110,478 cells with a queue of 16, 85,870 with the drain gaps (synthesis)
+   * - 21 the derivative's first full pass
+     - whole sign-off of the derivative's first layout; B's ECO stopped at 56.1 %; second layout in the outline for B, with B's whole sign-off
+     - first layout +0.512 (sign-off); second A +0.541 (routing stage), B +0.328 (ECO)
+     - 0.000
+     - first layout +0.064 (sign-off)
+     - 0
+     - 0
+     - first 56.0 %; second A 55.0 %, B 55.06 %

@@ -42,6 +42,7 @@ check scan-flush make 2l-scan-flush
 check four-state make 2l-four-state
 check equivalence make 2l-equivalence
 check check-floorplan make 2l-check-floorplan
+check channels-broken make 2l-two-lane-channels-broken
 check check-place make 2l-check-place
 check check-spares make 2l-check-spares SPARES_DEF=build/flow2l/final/final.def
 check measure make 2l-measure

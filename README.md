@@ -17,7 +17,8 @@ cells.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: release 1.1 is signed off.** Run 19 is a clean
+**Status: release 1.1 is signed off; the two-lane derivative has had its
+first full pass and its RTL is frozen (section Two-lane derivative).** Run 19 is a clean
 `SIGNOFF_OPTIONS=--release make signoff` of commit 87cf1c6 with an empty
 build folder: it built A from the RTL to GDS with the spares, B by its ECO
 on A, and A1 and B1 by the metal-only ECO on A and B, and ran the sign-off
@@ -55,6 +56,66 @@ as they are.
 | Spares within 150 um of every logic cell | the patch's needs | 4 groups or more, 0 of 76,547 points short | the same spares | 68 used, 6,103 left | the same | run 19, `make check-spares`, the ECO's record |
 | clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.222 to 2.564 ns, 0 nets off their regions | the same tree, frozen | the same tree | the same tree | run 19, `make measure` |
 | Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns (B, B1) | | +0.136 ns | +0.211 ns | +0.106 ns | run 19's layouts, `make paths-fill-estimate` (an estimate) |
+
+## Two-lane derivative (release 2.0, part 1)
+
+`pucch_detector_2l` is the same block at LANES = 2, built to 168 cycles per
+PRB-slot and 1,300 cycles of format 1 latency in an outline of its own, with
+revision A's other limits; `pucch_detector_2l_revb` is revision B's ECO,
+unchanged, on its routed layout. `rtl/` stays as released. The derivative's
+own copies of the modules that it changes stand in `rtl_2l/`, and its design
+description, `design_2l.json`, lists them in place of the originals. The
+specification's section Two-lane derivative describes them, and the review
+table gives findings D1 to D4 with the runs that answer them.
+
+**Status: first full pass done, RTL frozen, not signed off.** The
+derivative's RTL is frozen at commit a75c1cb (the RTL of 27d18cf). A later
+change needs a reason from a report, a review or a failing test. Its outline
+for the limits is die 3,069.12 x 2,056.32 um (6,311,093 um2, core 3,048.96 x
+2,033.64 um), sized at 56 % for revision B's 2.39 mm2 of cells with 0.06 mm2
+of room for B's repairs; B then stands at 55.06 %. The run records are
+`runs/20-two-lane-rtl.rst` (RTL) and `runs/21-two-lane-first-pass.rst`
+(layouts and sign-off), and the figures below name their run.
+
+| Target | Limit | Derivative | Run |
+|---|---|---|---|
+| Cycles per PRB-slot, bench `workload` | 168 | 168 | run 20; sign-off bench, run 21 |
+| Format 1 latency, bench `workload` | 1,300 | 1,245 | run 20; sign-off bench, run 21 |
+| Worst legal page (`worst_page`), exact mean pitch and latency | 168, 1,300 | 167.9, 1,245 | `make two-lane-bench`, run 20 |
+| Synthesized cells, buffers and ties aside | 93,000 | 81,273 (85,856 with them) | sign-off size, run 21 |
+| Setup and hold WNS, first layout | 0 ns | +0.512 ns, +0.064 ns | sign-off slack, run 21 |
+| Utilization, first layout / second layout (A, B) | 56 % | 56.02 % / 55.0 %, 55.06 % | sign-off placement, `make 2l-check-revb`, run 21 |
+| Power at the workload, typical | | 78.6 mW | sign-off power, run 21 |
+| Static IR drop | 3 % | 0.034 % VDD, 0.031 % VSS | sign-off ir, run 21 |
+| Lines and branches covered; mutants caught | 90 %; 85 %, 70 % | 98.0 %, 94.7 %; 93.3 %, 90 % | sign-off coverage and mutants, run 21 |
+| B's ECO, instances touched | 4 % | 0.46 % (584 of 126,554) | `make 2l-check-revb`, run 21 |
+
+The first layout, in a core sized for 2.38 mm2 of cells, passed every check
+of its whole sign-off run but the record (no figure of the derivative is
+recorded yet), and B's ECO stopped on it at the 56 % cap. The second layout
+gives the outline above. Failing and open, by class, with their figures in
+`signoff/pending` where sign-off judges them:
+
+- Record: no recorded figures for `pucch_detector_2l`; they are recorded once
+  the outline is locked.
+- Clocks: `make 2l-measure` fails its bars on the second layout (`clk_core`
+  insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns against 1.43; a
+  scan chain's last register 0.932 ns from the mean against 0.4). The tree
+  is release 1.1's design in a larger outline and is not yet designed again.
+  B's sign-off fails two of its clock items (section below).
+- Spares: AND capacity 39 of the 40 that the 25 % margin asks at the worst
+  point, 683 of 115,650 points short, in the east region.
+- Equivalence of the routed netlist with the derivative's RTL had no answer
+  within the budget on the first layout (2,512 s).
+- Routing: nets between the channels and the east region detour round the
+  band, and B's ECO lays long repeaters on them.
+
+The bench prints a mean of exactly 168 cycles per PRB-slot as 169 (it
+converts the mean plus 0.5, and the conversion already rounds), so
+`make two-lane-bench` forms the worst page's exact mean from the cycle of
+each result word. Release 1.1's four revisions are unchanged: each change to
+a shared flow script was followed by a build of A whose final DEF equals run
+19's (run 21), and A1's and B1's patched bench passes (`make eco-bench`).
 
 ## Release 1.1
 
@@ -198,6 +259,10 @@ runs each step.
     make signoff         # all four revisions, the sign-off command and the project's own checks
     make views           # hand-off views of every revision into build/views/
     make ci              # the test command: the steps that CI runs
+    make 2l-layout       # the two-lane derivative: any target with 2l- runs on it, in build/flow2l
+    make 2l-revb         # the derivative's revision B
+    make signoff-2l      # the derivative's and its B's sign-off runs and own checks
+    make two-lane-bench  # the derivative's worst page held to its limits
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-check, compares freshly generated bench cases with the committed ones,
@@ -263,6 +328,7 @@ layers above and below them free.
 | `doc/` | specification, interface specification, integration guide, pin order, review table, fixed-point study, layout pictures |
 | `eco/` | release 1.1's patches to the RTL, the model and the bench, and the patched design's description |
 | `rtl/` | SystemVerilog, one module per file |
+| `rtl_2l/` | the two-lane derivative's copies of the modules that it changes; `design_2l.json` lists its files |
 | `tb/` | top-level bench and the netlist benches |
 | `model/` | bit-exact reference model and bench case generator |
 | `tests/cases/` | generated bench cases, and the mutant copies with the rules of their proofs (`mutants/`) |
