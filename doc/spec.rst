@@ -868,6 +868,11 @@ result every 4 cycles. No function was cut to reach the budget.
 With one lane the throughput and latency limits are 336 cycles per PRB-slot
 and 2,500 cycles, as the requirements state for one lane.
 
+The first synthesis of release 1.1's RTL at LANES = 2 gives 84,440 cells
+without the SRAMs, and the two-lane derivative 85,856, of a limit of 93,000.
+Their cells per unit stand beside release 1.1's one-lane figures in the
+section Size of the derivative.
+
 Outline
 ~~~~~~~
 
