@@ -115,6 +115,30 @@ of room for B's repairs. At 1.5:1 on the site and row grid the core is
      - 0
      - 0
 
+Sign-off of revision B on the second layout
+-------------------------------------------
+
+.. code-block:: text
+
+   SIGNOFF FAIL pucch_detector_2l_revb (not signed off): 28 passed; failed: clocks, record;
+   not applicable: lock, rebuilt, levels, faults
+   FAIL  clocks  port_skew/func/slow_1p08V_125C/clk_core: 0.91489 ns (at most 0.5),
+                 g_lane[0].u_corr_lane.u_dft12.held_re[1][3][1]$_DFF_P_/CLK at 3.593, mean 2.678; 1 of 561 port registers over
+                 port_skew/func/typ_1p20V_25C/clk_core: 0.60546 ns (at most 0.5), the same register
+   PASS  frozen  logic, ports, pins, pin order, outline and clock tree: 0 changes
+   PASS  goals   bench 168 and 1,245; eco_share 0.0050419 (at most 0.04); utilisation_pct 55.06 (at most 56)
+   PASS  slack   setup 0.34746 ns at slow, u_sequencer.u_list_walker.out_rank[4] to
+                 g_lane[1].u_corr_lane.u_list.entries[1][25][0]; hold 0.049871 ns
+   PASS  ir      drop/VDD 0.037 %, drop/VSS 0.03975 %
+
+The run read commit a75c1cb in a clone without a locked copy beside it, so
+the lock check was not applicable there. Power at the workload is 78.96 mW,
+coverage 98.0 % of lines and 94.7 % of branches, and mutants 96.7 % and
+90 %: the new run ``f2_round`` catches mutant 15, and the three others are
+proved equivalent (``make mutant-proofs-2l``). The one register over the
+port skew bound is the last of a scan chain in lane 0, and it also fails
+``make measure``'s bar below.
+
 Own checks
 ----------
 
@@ -152,7 +176,8 @@ Own checks
    * - ``make 2l-equivalence``
      - FAIL: no answer within the budget (2,512 s), 16,372 registers of the
        RTL without a relation
-     - see the record's last section
+     - FAIL on the routed netlist, no answer in 2,403 s also with the
+       synthesis hints; PASS on the placed netlist with the hints, 41 s
 
 Release 1.1 unchanged
 ---------------------
@@ -193,12 +218,18 @@ Open, and the next fixes
 * The spare pool's AND capacity has 22 % margin at the worst point, not 25 %,
   in the east region.
 * Equivalence of the routed netlist with the derivative's RTL has no answer
-  within its budget.
+  within its budget, with or without the synthesis hints, while the placed
+  netlist is proved in 41 s with them. Sign-off's own ``equiv`` and ``rtl``
+  checks pass on both layouts, the latter with 551 of 69,538 compare points
+  on random cycles.
 * Nets between the channels and the east region detour round the band, and
   B's ECO lays long repeaters on them; the junction east of the band needs
   room.
-* The record check needs the figures recorded once the outline is locked.
+* The record checks of both configurations need their figures recorded
+  once the outline is locked.
+* Revision B's port register skew at slow and typical (0.915 and 0.605 ns
+  against 0.5), from the same tree.
 
-Not run: the sign-off command on A of the second layout, the kit's extra
-rules and density deck, the fill's timing estimate and the hand-off views of
-the derivative.
+Not run: the whole sign-off command on A of the second layout, the kit's
+extra rules and density deck, the fill's timing estimate and the hand-off
+views of the derivative.

@@ -88,7 +88,9 @@ of room for B's repairs; B then stands at 55.06 %. The run records are
 | Power at the workload, typical | | 78.6 mW | sign-off power, run 21 |
 | Static IR drop | 3 % | 0.034 % VDD, 0.031 % VSS | sign-off ir, run 21 |
 | Lines and branches covered; mutants caught | 90 %; 85 %, 70 % | 98.0 %, 94.7 %; 93.3 %, 90 % | sign-off coverage and mutants, run 21 |
-| B's ECO, instances touched | 4 % | 0.46 % (584 of 126,554) | `make 2l-check-revb`, run 21 |
+| B's ECO, instances touched | 4 % | 0.46 % (584 of 126,554; 0.50 % by sign-off's count) | `make 2l-check-revb`, sign-off goals, run 21 |
+| Sign-off verdict | SIGNOFF PASS | first layout: FAIL, 29 passed, record failed; B on the second layout: FAIL, 28 passed, clocks and record failed | run 21 |
+| Setup and hold WNS, B on the second layout | 0 ns | +0.347 ns, +0.050 ns | sign-off slack, run 21 |
 
 The first layout, in a core sized for 2.38 mm2 of cells, passed every check
 of its whole sign-off run but the record (no figure of the derivative is
@@ -96,17 +98,20 @@ recorded yet), and B's ECO stopped on it at the 56 % cap. The second layout
 gives the outline above. Failing and open, by class, with their figures in
 `signoff/pending` where sign-off judges them:
 
-- Record: no recorded figures for `pucch_detector_2l`; they are recorded once
-  the outline is locked.
+- Record: no recorded figures for `pucch_detector_2l` or its B; they are
+  recorded once the outline is locked.
 - Clocks: `make 2l-measure` fails its bars on the second layout (`clk_core`
   insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns against 1.43; a
   scan chain's last register 0.932 ns from the mean against 0.4). The tree
   is release 1.1's design in a larger outline and is not yet designed again.
-  B's sign-off fails two of its clock items (section below).
+  B's sign-off fails the same register's port skew, 0.915 ns at slow and
+  0.605 ns at typical against 0.5.
 - Spares: AND capacity 39 of the 40 that the 25 % margin asks at the worst
   point, 683 of 115,650 points short, in the east region.
 - Equivalence of the routed netlist with the derivative's RTL had no answer
-  within the budget on the first layout (2,512 s).
+  within the budget (2,512 s on the first layout, 2,403 s on the second
+  with the synthesis hints); the placed netlist is proved in 41 s, and
+  sign-off's `equiv` and `rtl` checks pass.
 - Routing: nets between the channels and the east region detour round the
   band, and B's ECO lays long repeaters on them.
 
