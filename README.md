@@ -28,9 +28,11 @@ checks, B, A1 and B1 30 each), with every figure as run 18 recorded it in
 stays signed off. Each figure below names the run that made it; the runs
 are described in `runs/`, whose records hold the report excerpts
 (`runs/19-release-1-1-signoff.rst`). Commits after 87cf1c6 add the mutant
-proofs, documents and the patched bench's README hunks; they leave the
-RTL, the constraints, the layout scripts and the sign-off configurations
-as they are.
+proofs, documents, the patched bench's carried-over hunks and the two-lane
+derivative. They leave release 1.1's RTL, constraints and sign-off
+configurations as they are. The derivative changes shared layout scripts
+and the Makefile, and after each such change a build of A from the RTL gave
+run 19's final DEF byte for byte (run 21).
 
 | Target | Limit | A | B | A1 | B1 | Run |
 |---|---|---|---|---|---|---|
