@@ -279,8 +279,13 @@ the configurations of B, A1 and B1, runs the patched bench of A1 and B1 on
 the patched RTL and its new cases against release 1.0's RTL, places the
 design, checks its constraints,
 floorplan and scan chains, proves the placed netlist equal to the RTL, and
-runs the early sign-off on the placed DEF. It took 15 minutes at commit
-8207cd9 on this project's machine, with other runs beside it.
+runs the early sign-off on the placed DEF. For the two-lane derivative it
+validates both configurations, runs `signoff` on the lock, design and
+bench, runs `make two-lane-bench` with its two broken demonstrations, and
+proves the derivative's surviving mutants equivalent
+(`make mutant-proofs-2l`). All 18 steps passed in a fresh clone of commit
+2ee22e9 in 19.5 minutes on this project's machine, with other runs beside
+it, within the 20-minute aim.
 
 Every layout stage times the design with sign-off's parasitics: the
 extraction rules' wire resistance, the technology LEF's via resistance,
