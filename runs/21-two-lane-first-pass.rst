@@ -115,6 +115,16 @@ of room for B's repairs. At 1.5:1 on the site and row grid the core is
      - 0
      - 0
 
+Sign-off of the second layout
+-----------------------------
+
+On A of the second layout the sign-off command ran only the placement,
+slack, electrical and clocks checks (``--only``). Placement, slack (setup
++0.638 ns at slow, hold +0.070 ns) and electrical pass. Clocks fails on the
+same port register as B's below, 0.918 ns from the mean at slow and 0.608 ns
+at typical, against 0.5. Utilization is 54.98 % by sign-off's count, and the
+die area 6,311,093 um2.
+
 Sign-off of revision B on the second layout
 -------------------------------------------
 

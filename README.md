@@ -92,7 +92,7 @@ of room for B's repairs; B then stands at 55.06 %. The run records are
 | Lines and branches covered; mutants caught | 90 %; 85 %, 70 % | 98.0 %, 94.7 %; 93.3 %, 90 % | sign-off coverage and mutants, run 21 |
 | B's ECO, instances touched | 4 % | 0.46 % (584 of 126,554; 0.50 % by sign-off's count) | `make 2l-check-revb`, sign-off goals, run 21 |
 | Sign-off verdict | SIGNOFF PASS | first layout: FAIL, 29 passed, record failed; B on the second layout: FAIL, 28 passed, clocks and record failed | run 21 |
-| Setup and hold WNS, B on the second layout | 0 ns | +0.347 ns, +0.050 ns | sign-off slack, run 21 |
+| Setup and hold WNS, second layout, A and B | 0 ns | A +0.638 ns, +0.070 ns; B +0.347 ns, +0.050 ns | sign-off slack (A with `--only`), run 21 |
 
 The first layout, in a core sized for 2.38 mm2 of cells, passed every check
 of its whole sign-off run but the record (no figure of the derivative is
@@ -106,8 +106,9 @@ gives the outline above. Failing and open, by class, with their figures in
   insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns against 1.43; a
   scan chain's last register 0.932 ns from the mean against 0.4). The tree
   is release 1.1's design in a larger outline and is not yet designed again.
-  B's sign-off fails the same register's port skew, 0.915 ns at slow and
-  0.605 ns at typical against 0.5.
+  Sign-off's clocks check fails on the same register's port skew, on A of
+  the second layout (0.918 ns at slow, 0.608 ns at typical) and on B (0.915
+  and 0.605 ns), against 0.5.
 - Spares: AND capacity 39 of the 40 that the 25 % margin asks at the worst
   point, 683 of 115,650 points short, in the east region.
 - Equivalence of the routed netlist with the derivative's RTL had no answer
