@@ -77,7 +77,9 @@ for the limits is die 3,069.12 x 2,056.32 um (6,311,093 um2, core 3,048.96 x
 2,033.64 um), sized at 56 % for revision B's 2.39 mm2 of cells with 0.06 mm2
 of room for B's repairs; B then stands at 55.06 %. The run records are
 `runs/20-two-lane-rtl.rst` (RTL) and `runs/21-two-lane-first-pass.rst`
-(layouts and sign-off), and the figures below name their run.
+(layouts and sign-off), and the figures below name their run. Run 21's
+first layout is that of commit 969d51a and its second that of ddd4576,
+which later commits leave as they are.
 
 | Target | Limit | Derivative | Run |
 |---|---|---|---|
@@ -89,7 +91,7 @@ of room for B's repairs; B then stands at 55.06 %. The run records are
 | Utilization, first layout / second layout (A, B) | 56 % | 56.02 % / 55.0 %, 55.06 % | sign-off placement, `make 2l-check-revb`, run 21 |
 | Power at the workload, typical | | 78.6 mW | sign-off power, run 21 |
 | Static IR drop | 3 % | 0.034 % VDD, 0.031 % VSS | sign-off ir, run 21 |
-| Lines and branches covered; mutants caught | 90 %; 85 %, 70 % | 98.0 %, 94.7 %; 93.3 %, 90 % | sign-off coverage and mutants, run 21 |
+| Lines and branches covered; mutants caught | 90 %; 85 %, 70 % | 98.0 %, 94.7 %; 93.3 %, 90 % (96.7 %, 90 % with `f2_round`, B's run) | sign-off coverage and mutants, run 21 |
 | B's ECO, instances touched | 4 % | 0.46 % (584 of 126,554; 0.50 % by sign-off's count) | `make 2l-check-revb`, sign-off goals, run 21 |
 | Sign-off verdict | SIGNOFF PASS | first layout: FAIL, 29 passed, record failed; B on the second layout: FAIL, 28 passed, clocks and record failed | run 21 |
 | Setup and hold WNS, second layout, A and B | 0 ns | A +0.638 ns, +0.070 ns; B +0.347 ns, +0.050 ns | sign-off slack (A with `--only`), run 21 |
