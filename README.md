@@ -349,8 +349,8 @@ layers above and below them free.
 | `tests/cases/` | generated bench cases, and the mutant copies with the rules of their proofs (`mutants/`) |
 | `constraints/` | SDC by mode, revision B's in `constraints/revb/` |
 | `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views, fill and GDS scripts |
-| `make/` | make fragments for revision B, the spares, A1 and B1 and their checks, the patched bench, the views, the path reports and the kit's extra and density decks |
+| `make/` | make fragments for revision B, the spares, A1 and B1 and their checks, the patched bench, the views, the path reports, the kit's extra and density decks, and the two-lane derivative and its bench |
 | `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; the mutant proofs; CI and sign-off steps; the parasitics scaler |
 | `tools/` | tool command lines, the synthesis script, the estimate hook and tool notes |
-| `signoff/` | sign-off configurations of the four revisions, locked limits, open items |
+| `signoff/` | sign-off configurations of release 1.1's four revisions and of the derivative and its B, locked limits, open items |
 | `runs/` | run table, run records and the sign-off record |
