@@ -224,9 +224,13 @@ Open, and the next fixes
 
 * The clock tree is release 1.1's design in a larger outline, and fails
   ``make measure``'s bars. The far taps of the larger channels and the trunk
-  round the band need their own balancing.
+  round the band need their own balancing. The one port register over its
+  bound is a scan chain's last, and the sign-off ECO's re-clocking of late
+  port registers from a nearby leaf, which release 1.1 leaves off
+  (``eco_reclock_port_registers``), is the first fix to try for it.
 * The spare pool's AND capacity has 22 % margin at the worst point, not 25 %,
-  in the east region.
+  in the east region, where five group sites within 140 um hold 39 AND
+  inputs; the cover must count AND capacity rather than groups there.
 * Equivalence of the routed netlist with the derivative's RTL has no answer
   within its budget, with or without the synthesis hints, while the placed
   netlist is proved in 41 s with them. Sign-off's own ``equiv`` and ``rtl``
