@@ -229,8 +229,9 @@ Open, and the next fixes
   port registers from a nearby leaf, which release 1.1 leaves off
   (``eco_reclock_port_registers``), is the first fix to try for it.
 * The spare pool's AND capacity has 22 % margin at the worst point, not 25 %,
-  in the east region, where five group sites within 140 um hold 39 AND
-  inputs; the cover must count AND capacity rather than groups there.
+  in the east region. The cover plans group sites and counts groups, while
+  the check counts AND capacity within 150 um of the placed groups; the
+  cause of the one missing AND there was not traced.
 * Equivalence of the routed netlist with the derivative's RTL has no answer
   within its budget, with or without the synthesis hints, while the placed
   netlist is proved in 41 s with them. Sign-off's own ``equiv`` and ``rtl``
