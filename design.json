@@ -78,7 +78,7 @@
       "+case=f1_shifts,delay",
       "+case=f2_full,scramble",
       "+case=dtx_full,s_odd",
-      "+case=tags,page_loss",
+      "+case=tags,page_loss,lost_even",
       "+case=reset_core",
       "+case=reset_ring",
       "+case=test_mode",

@@ -44,9 +44,9 @@ bench run or layout run that covers it. Bench runs are named as in
        next for RM decoding.
      - serious
      - The writer waits for symbol 0, subcarrier 0 after a reset or a tag
-       jump. Store pages record their slot number, and RM decoding runs only
-       on consecutive slots, else erasure words.
-     - ``tags``, ``reset_core``
+       jump. RM decoding runs only when the odd slot follows its own even
+       slot at the input and that slot reached the lanes, else erasure words.
+     - ``tags``, ``reset_core``, ``lost_even``
    * - R5
      - A ring reset during a pending apply clears the image while the core's
        synchronized request is high, and the core copies zeros.

@@ -384,14 +384,21 @@ same for the format 2 words of a subframe. A slot that ends partial, by a
 fault or by the input time-out, is counted too. A status word with the count
 of dropped slots is written once the buffer has room again.
 
-After an odd slot, the decoder takes the decode list. When store page 0
-holds the slot just before page 1's (its recorded slot number is one less)
-and no configuration was copied between the two, it decodes each resource;
-otherwise it writes an erasure word for each. The subframe's format 2 words
-follow the odd slot's format 1 decisions. A subframe whose odd slot is not
-processed gives no format 2 words. The odd slot is then either counted as
-dropped or had no page, so the control processor sees the loss in the
-status words or in the slot numbers of the results.
+After an odd slot, the decoder takes the decode list. It decodes each
+resource when the slot that ended at the input just before the odd slot is
+the even slot of the same subframe (its slot number is one less), that even
+slot was taken for the lanes and processed into store page 0, and no
+configuration was copied between the two. Otherwise it writes an erasure
+word for each. An even slot that is refused, ends partial, finds no page of
+its number or arrives with detection off therefore gives erasures for its
+subframe, even when store page 0 still holds an even slot of the same number
+from an earlier frame. The pairing is settled when the odd slot completes,
+so a later slot that is lost while the odd slot still waits for the lanes or
+the decoder does not change it. The subframe's format 2 words follow the odd
+slot's format 1 decisions. A subframe whose odd slot is not processed gives
+no format 2 words. The odd slot is then either counted as dropped or had no
+page, so the control processor sees the loss in the status words or in the
+slot numbers of the results.
 
 The cyclic-shift ramp of a slot is computed when the slot starts, in about
 200 + 7 ns + 7 cycles. A slot start of the other parity during that time

@@ -78,7 +78,7 @@
       "+case=f1_shifts,delay +case_dir=build/eco/src/tests/cases",
       "+case=f2_full,scramble +case_dir=build/eco/src/tests/cases",
       "+case=dtx_full,s_odd +case_dir=build/eco/src/tests/cases",
-      "+case=tags,page_loss +case_dir=build/eco/src/tests/cases",
+      "+case=tags,page_loss,lost_even +case_dir=build/eco/src/tests/cases",
       "+case=reset_core,antenna_apply +case_dir=build/eco/src/tests/cases",
       "+case=reset_ring +case_dir=build/eco/src/tests/cases",
       "+case=test_mode,antenna_all_off +case_dir=build/eco/src/tests/cases",

@@ -992,6 +992,48 @@ def run_f2_round():
     return case.finish()
 
 
+def run_lost_even():
+    cfg = replace(base_config(33), n_prb=1)
+    case = Case('lost_even', 123, cfg, [
+        'One PRB, with four format 2 users in PRB 0 of both slots. In the first frame slots',
+        '0 to 19 all arrive complete, but only slots 0 and 1 have pages, so subframe 0 is',
+        'decoded and no other even slot reaches the lanes. In the next frame the pages of',
+        'slots 0 and 1 are loaded again, slot 0 stops after 40 REs and slot 1 follows three',
+        'cycles later. Slot 0 counts as dropped, and slot 1\'s format 2 resources give',
+        'erasures, because its even slot was lost and the even store still holds slot 0 of',
+        'the frame before. Slots 2 and 3 come without pages, and slot 2\'s start frees the',
+        'unused page of slot 0. Subframe 2 then decodes normally, although slot 6 starts at',
+        'once after slot 5 and misses its 41st RE, so it ends partial and counts as dropped',
+        'while slot 5 is still in the lanes.',
+    ])
+    start(case, cfg)
+    rng = case.rng
+    users = f2_users(rng, ([0], [0]), 4, tuple(range(4, 14)))
+    plans = subframe_plans(case, users)
+    run_subframe(case, 0, plans)
+    for ns in range(2, 20):
+        case.slot(ns, SlotPlan(), idle=100)
+    for user in users:
+        user.info = int(rng.integers(0, 1 << user.a_bits))
+    plans = subframe_plans(case, users)
+    case.desc(plans[0], 0)
+    case.desc(plans[1], 1)
+    case.comment('Slot 0 stops after 40 REs')
+    case.slot(0, plans[0], count=40, idle=3)
+    case.slot(1, plans[1], erasures=True)
+    case.loaded.pop(0)
+    case.slot(2, SlotPlan(), idle=100)
+    case.slot(3, SlotPlan(), idle=100)
+    plans = subframe_plans(case, f2_users(rng, ([0], [0]), 4, tuple(range(4, 14))))
+    case.desc(plans[0], 4)
+    case.desc(plans[1], 5)
+    case.slot(4, plans[0])
+    case.slot(5, plans[1], idle=0)
+    case.comment('Slot 6 starts at once after slot 5, without the RE of symbol 3, subcarrier 4')
+    case.slot(6, SlotPlan(), lost=40, idle=SLOT_GAP_CYCLES + decode_cycles(plans[1]))
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
@@ -1006,7 +1048,7 @@ def trim(plan, per_prb):
 
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
         run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode, run_scramble, run_delay, run_page_loss,
-        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round]
+        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round, run_lost_even]
 
 
 def main():

@@ -524,6 +524,7 @@ class Store:
         self.values = np.zeros((ANTENNAS, 2, PAGE_HALVES, 2), dtype=np.int64)
         self.valid = np.zeros((ANTENNAS, 2, PAGE_HALVES), dtype=bool)
         self.slot = [None, None]
+        self.even_ready = False
         self.even_scr = [None] * F2_PER_PAGE
 
     def write(self, ant, page, half, value):
@@ -570,6 +571,8 @@ def process_slot(ns, grid, cfg, words, store):
             out.prb_noise.append(store_f1_prb(prb, block, u, ncs, cfg, walk, store, page))
             detect_f1_prb(ns, prb, out, cfg, walk, store, page)
     store.slot[page] = ns
+    if page == 0:
+        store.even_ready = True
     return out
 
 
@@ -616,7 +619,7 @@ def detect_f1_prb(ns, prb, out, cfg, walk, store, page):
 def decode_subframe(ns, walk, prb_noise, cfg, store):
     words = []
     decisions = {}
-    paired = store.slot[0] is not None and store.slot[1] == ns and store.slot[0] == ns - 1
+    paired = store.even_ready and store.slot[0] is not None and store.slot[1] == ns and store.slot[0] == ns - 1
     if prb_noise:
         n2 = noise_mean(prb_noise)
     else:
@@ -731,6 +734,7 @@ class Detector:
             self.config = UNCERTAIN if self.pending == UNCERTAIN else decode_ring(self.image)
             self.pending = None
             self.store.slot[0] = None
+            self.store.even_ready = False
 
     def reset_ring(self):
         if self.pending:
@@ -752,7 +756,7 @@ class Detector:
         low, high = writer.quiet
         if low >= TIMEOUT_CYCLES + TIMEOUT_MARGIN:
             if writer.state == 'receive':
-                self.count_drop()
+                self.lose_slot()
             writer.resync()
             self.try_copy()
             return
@@ -816,6 +820,11 @@ class Detector:
         self.flush_status()
         return words
 
+    # A slot that ends at the input without reaching the lanes breaks the pairing of the odd slot after it
+    def lose_slot(self):
+        self.store.even_ready = False
+        self.count_drop()
+
     def count_drop(self):
         self.dropped += 1
         self.dropped_total += 1
@@ -839,7 +848,7 @@ class Detector:
         else:
             state = 'accepted'
         if ended:
-            self.count_drop()
+            self.lose_slot()
         if state != 'accepted':
             writer.resync()
             writer.quiet = (gap, gap)
@@ -860,7 +869,7 @@ class Detector:
             if page.number == ns and len(page.words) + 40 > count * (1 + gap):
                 raise ModelError(f'page for slot {ns} may not be loaded before the slot completes')
         if lost:
-            self.count_drop()
+            self.lose_slot()
             writer.resync()
             writer.quiet = (gap, gap)
             self.try_copy()
@@ -877,6 +886,7 @@ class Detector:
         if page is None or page.number != ns or not cfg.enable:
             if page is not None and (page.number == ns or stale(page.number, ns)):
                 self.free_page(parity)
+            self.store.even_ready = False
             self.try_copy()
             return 'released', None, []
         outcome = process_slot(ns, grid, cfg, page.words, self.store)
@@ -885,6 +895,7 @@ class Detector:
         if parity == 1:
             f2_words, f2 = decode_subframe(ns, outcome.walk, outcome.prb_noise, cfg, self.store)
             delivered = delivered + self.deliver(f2_words)
+            self.store.even_ready = False
         self.free_page(parity)
         outcome.decisions.update({('f2', key): value for key, value in f2.items()})
         self.try_copy()
@@ -903,6 +914,7 @@ class Detector:
         self.buffered = 0
         self.dropped = 0
         self.store.slot = [None, None]
+        self.store.even_ready = False
         self.try_copy()
 
     def bist_enter(self):
@@ -919,4 +931,5 @@ class Detector:
         self.pages = [None, None]
         self.buffered = 0
         self.store.slot = [None, None]
+        self.store.even_ready = False
         self.try_copy()
