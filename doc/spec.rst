@@ -1166,7 +1166,11 @@ a late PRB held the lanes 29 cycles (review finding D4).
 
 The combiner forms a PRB's threshold product when the PRB's fourth noise
 report arrives, ahead of its first resource, and the result buffer passes a
-word straight to its output register when it holds no older word.
+word straight to its output register when it holds no older word. The
+product engine is shared with the decoder's noise mean. When a subframe's
+decode starts while such a threshold is still being formed, the noise mean
+starts once the engine is free, with the ``thr_f2`` and ``noise_floor``
+taken at the start of the decode.
 
 Throughput and latency with two lanes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -5,7 +5,7 @@ ECO_BENCH ?= build/eco/bench
 ECO_CASES := $(ECO_SRC)/tests/cases
 ECO_NEW_CASES := antenna_interferer antenna_count antenna_all_off antenna_apply
 # The two-lane derivative's runs are no part of release 1.1's bench
-ECO_DERIVATIVE_CASES := worst_page prb4_2l late_list f2_round
+ECO_DERIVATIVE_CASES := worst_page prb4_2l late_list f2_round f2_threshold
 ECO_OLD_CASES := workload \
 	$(filter-out workload $(ECO_DERIVATIVE_CASES),$(notdir $(patsubst %/schedule.txt,%,$(wildcard tests/cases/*/schedule.txt))))
 ECO_UNPATCHED_RTL ?= rtl

@@ -1034,6 +1034,29 @@ def run_lost_even():
     return case.finish()
 
 
+def run_f2_threshold():
+    cfg = replace(base_config(34), n_prb=2, thr_f1=40, thr_f2=299)
+    case = Case('f2_threshold', 124, cfg, [
+        'Two PRBs with 12 format 2 users in PRB 0 of both slots and no descriptor in PRB 1,',
+        'which counts as format 1 and gives the noise. thr_f1 is 40 and thr_f2 299, so that',
+        'a format 2 user compared with thr_f1 times PRB 1\'s noise would be detected far more',
+        'often than with thr_f2 times the noise mean. With no format 1 resource in the odd',
+        'slot\'s last PRB, the odd slot retires while the threshold of that PRB is formed, and',
+        'its decode starts then. Half of the users send nothing. The slots of each subframe',
+        'come back to back, and a subframe with other users follows.',
+    ])
+    start(case, cfg)
+    rng = case.rng
+    for ns in (0, 2):
+        users = f2_users(rng, ([0], [0]), 12, tuple(range(4, 14)), dtx=0.5)
+        plans = subframe_plans(case, users)
+        case.desc(plans[0], ns)
+        case.desc(plans[1], ns + 1)
+        case.slot(ns, plans[0], idle=0)
+        case.slot(ns + 1, plans[1])
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
@@ -1048,7 +1071,8 @@ def trim(plan, per_prb):
 
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
         run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode, run_scramble, run_delay, run_page_loss,
-        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round, run_lost_even]
+        run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round, run_lost_even,
+        run_f2_threshold]
 
 
 def main():

@@ -133,6 +133,11 @@ module mrc_detect #(
   logic               noise_update;
   logic [2:0]         noise_update_prb;
   logic               product_start;
+  logic               mean_go;
+  logic               mean_pending;
+  logic               mean_start;
+  logic [15:0]        decode_thr_f2;
+  logic [15:0]        decode_noise_floor;
   logic               product_done;
   logic [44:0]        product;
   logic               channel_load;
@@ -529,7 +534,23 @@ module mrc_detect #(
                     entry_energy[retire_slot]};
 
   // Share the product engine between format 1 thresholds and the format 2 noise
-  assign product_start = threshold_request || (dec_start && (decode_state == DECODE_IDLE) && !dec_erase && (dec_count != 6'd0));
+  // A threshold formed ahead can still be in the engine at dec_start, so the noise mean waits for it to end. The mean
+  // then takes thr_f2 and noise_floor as they were at dec_start.
+  assign mean_go = dec_start && (decode_state == DECODE_IDLE) && !dec_erase && (dec_count != 6'd0);
+  assign mean_start = (mean_go || mean_pending) && !threshold_busy && !threshold_request;
+  assign product_start = threshold_request || mean_start;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mean_pending <= 1'b0;
+    end else if (flush) begin
+      mean_pending <= 1'b0;
+    end else if (mean_start) begin
+      mean_pending <= 1'b0;
+    end else if (mean_go) begin
+      mean_pending <= 1'b1;
+    end
+  end
 
   chan_est #(
     .LANES(LANES)
@@ -547,9 +568,9 @@ module mrc_detect #(
     .product_start    (product_start),
     .product_mean     (!threshold_request),
     .product_prb      (threshold_request_prb),
-    .product_threshold(threshold_request ? cfg_thr_f1 : cfg_thr_f2),
+    .product_threshold(threshold_request ? cfg_thr_f1 : (mean_pending ? decode_thr_f2 : cfg_thr_f2)),
     .mean_prbs        (dec_f1_prbs),
-    .noise_floor      (cfg_noise_floor),
+    .noise_floor      (mean_pending ? decode_noise_floor : cfg_noise_floor),
     .product_done     (product_done),
     .product          (product),
     .channel_load     (channel_load),
@@ -591,7 +612,7 @@ module mrc_detect #(
           end
         end
         DECODE_NOISE: begin
-          if (product_done) begin
+          if (product_done && !threshold_busy) begin
             decode_state <= DECODE_LIST;
           end
         end
@@ -639,6 +660,8 @@ module mrc_detect #(
           decode_erase <= dec_erase;
           decode_slot <= dec_slot;
           soft_shift <= cfg_soft_shift;
+          decode_thr_f2 <= cfg_thr_f2;
+          decode_noise_floor <= cfg_noise_floor;
         end
       end
 
