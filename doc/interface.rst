@@ -201,10 +201,13 @@ The writer follows each slot with these rules:
 * An ``re_slot`` above 19, ``re_symbol`` above 6 or ``re_sc`` above
   ``12 n_prb - 1`` is a fault of the same kind.
 * When no RE arrives for 17,600 cycles (two symbol periods) while the writer
-  receives a slot or waits for the next one, a partial slot is dropped in
-  the same way and the writer waits for any slot start.
+  receives a slot or waits for the next one, the writer waits for any slot
+  start. A slot that it was receiving is dropped as partial.
 * A partial slot, ended by a fault or by the time-out, counts as dropped
   (see status words).
+* While the writer waits for a slot start, nothing but a refused slot start
+  is counted. A faulty RE, including a slot start with ``re_slot`` above 19,
+  is ignored, and a time-out drops nothing.
 * A slot completes with its ``84 n_prb``-th RE. It is then processed as the
   specification describes, with the descriptor page of its parity if that
   page is for its slot number.
@@ -218,17 +221,20 @@ that gives the slot number ``ns`` (bits 4:0, 0 to 19, other bits 0) and
 selects page ``ns mod 2``. One to 128 descriptors follow. A descriptor with
 ``last`` set ends the page, and the 128th ends it too. The page is then
 loaded, and the next word is the next page's header. ``desc_ready`` is low
-while a header waits for its page to be freed, during a core reset, while
-``bist_en`` is high, and for a few cycles while the table is busy. After a
-core reset or a BIST exit the first word is a header.
+during a core reset, while ``bist_en`` is high, and while the sequencer reads
+the table, up to 977 cycles at a time. A header whose page is still loaded is
+taken at once, and ``desc_ready`` then stays low until that page is freed.
+After a core reset or a BIST exit the first word is a header.
 
 A loaded page is used by the slot whose number it carries, when that slot
 completes, and is freed once the slot's results are out and, for an odd
-slot, the decode list is latched. A slot with no page for its number gives
+slot, the decode list is latched. A slot uses its page only if the page is
+loaded when the slot completes. A page loaded later is not used by that
+slot, and stays until it is stale. A slot with no page for its number gives
 no result. A page whose slot has passed (its number is neither the slot's
-nor one of the next nine slots' of the same parity) is freed without use at
-the next start or completion of a slot of its parity, so one lost slot does
-not hold up the pages behind it.
+nor one of the next nine slots') is freed without use at the next start or
+completion of a slot of its parity, so one lost slot does not hold up the
+pages behind it.
 
 .. list-table:: Descriptor word
    :header-rows: 1
@@ -351,6 +357,11 @@ buffer holds 128 words.
 Bits not listed are 0. A status word has ``slot``, ``prb``, ``index`` and
 ``tag`` at 0.
 
+A subframe's format 2 resources give erasure words (type 2) when its even
+slot did not reach the lanes just before the odd slot, for example when it
+was refused, ended partial or found no page, or when a copy came between
+the two. The specification, section Sequencing, gives the exact rule.
+
 Dropped slots
 ~~~~~~~~~~~~~
 
@@ -362,7 +373,9 @@ subframe (the subframe's words are then dropped, counted as one slot). The
 datapath is never stalled. Once the count is not zero and the buffer has
 room, one status word is written between two slots' results and the count
 restarts from 0. Long back-pressure therefore loses whole slots and never
-part of one.
+part of one. A status word can also come between an odd slot's format 1
+decisions and its subframe's format 2 words. A slot cut by BIST entry or a
+core reset is not counted, and both clear the count.
 
 Register ring
 -------------
@@ -376,7 +389,8 @@ byte 0 last, and reads the old image back on ``ring_out`` as it shifts.
 On a rising edge with ``ring_apply`` high and ``ring_busy`` low, an apply
 starts: ``ring_busy`` rises after that edge and stays high until the core has
 copied the image and the handshake has returned. Shifts and applies while
-``ring_busy`` is high are ignored.
+``ring_busy`` is high are ignored. ``ring_clk`` may stop while no apply is in
+flight. The core keeps its active configuration.
 
 The core copies the image at a subframe boundary: the writer is waiting for
 a slot start, the last slot it completed since it last resynchronized is odd
@@ -484,7 +498,8 @@ Ring reset alone (``rst_ring_n``)
   configuration and goes on.
 
 In both cases a port accepts its first transfer in the first cycle in which
-its ready or busy signal allows it.
+its ready or busy signal allows it. The RE port has no ready. After a core
+reset it takes REs from the clock edge at which ``desc_ready`` rises.
 
 Each reset is released through a two-flop synchronizer on its own clock. The
 core reset then passes one more register in each unit, so every unit leaves
@@ -501,14 +516,14 @@ BIST
 While ``bist_en`` is high, ``bist_sel`` picks one SRAM (0 to 7 the grid banks,
 2 a + p for antenna a and slot parity p; 8 to 11 the stores of antennas 0 to
 3; 12 the descriptor table; 13 the result buffer; 14 and 15 none) and the
-``bist_`` inputs drive its pins. A read request in cycle c (``bist_men`` and
-``bist_ren`` high, sampled at the end of c) returns its data on
-``bist_dout`` in cycle c + 4. The ``bist_`` inputs are registered at the
-port, so the SRAM sees the request one cycle after the port. ``bist_dout`` shows 0 for ``bist_sel`` 14 and
-15. With ``bist_wen`` and ``bist_men`` high, bits with ``bist_bm`` set are
-written. ``bist_dout`` holds the data of the last read until the next one: a
-write without ``bist_ren`` leaves it unchanged, and a write with ``bist_ren``
-returns the word as written.
+``bist_`` inputs drive its pins. A read request (``bist_men`` and
+``bist_ren`` high) is sampled at the end of its cycle. The ``bist_`` inputs
+are registered at the port, so the SRAM sees the request one cycle after the
+port. With ``bist_wen`` and ``bist_men`` high, bits with ``bist_bm`` set are
+written. In cycle c + 4, ``bist_dout`` shows the last word read from the SRAM
+that ``bist_sel`` selected in cycle c (0 for 14 and 15, and while ``bist_en``
+is low). A write without ``bist_ren`` leaves it unchanged, and a write with
+``bist_ren`` returns the stored word after the masked write.
 
 BIST entry drops the slot in progress and holds ``desc_ready`` and
 ``res_valid`` low. BIST exit acts as a datapath reset: the descriptor pages

@@ -114,7 +114,8 @@ A slot (number ns, 0 to 19) has seven symbols l = 0 to 6 and ``12 n_prb``
 subcarriers, where ``n_prb`` (1 to 6) is the number of PUCCH PRBs that the
 ring configures. Every PRB is either format 1 (all of 1, 1a and 1b) or
 format 2 for the whole slot. A PRB's format is the format of its first
-descriptor in the page; a PRB with no descriptor is treated as format 1.
+descriptor in the page whose fields are in range and whose PRB is in order.
+A PRB with no such descriptor is treated as format 1.
 
 .. list-table:: Symbol roles (normal cyclic prefix)
    :header-rows: 1
@@ -356,9 +357,9 @@ order (see the interface specification). Its lane work starts when
 * the lanes are free,
 * for an even slot, the decoder no longer reads store page 0,
 * and the configuration has ``enable`` set and the page of the slot's
-  parity is loaded for this slot number. A slot without such a page, or
-  with detection disabled, is released at once and gives no results. Its
-  page, if any, is freed.
+  parity was loaded for this slot number when the slot completed. A slot
+  without such a page, or with detection disabled, is released at once and
+  gives no results. Its page, if any, is freed.
 
 Each descriptor page carries the number of the slot it is for, from its
 header word. A loaded page whose number is neither the slot's nor one of the
@@ -411,7 +412,9 @@ reaches a subframe boundary, and a pending ring apply completes.
 
 Result order is fixed, except for status words: slots in order, format 1
 decisions of a slot in descriptor order, then for an odd slot its
-subframe's format 2 words or erasures in decode-list order.
+subframe's format 2 words or erasures in decode-list order. A status word
+can also come between an odd slot's format 1 decisions and its subframe's
+format 2 words.
 
 Timeline and budgets
 ~~~~~~~~~~~~~~~~~~~~
