@@ -73,7 +73,7 @@
     "plusargs": [
       "+case=workload",
       "+case=apply_race,stall",
-      "+case=backpressure",
+      "+case=backpressure,refused_slot",
       "+case=bist",
       "+case=f1_shifts,delay",
       "+case=f2_full,scramble",

@@ -73,7 +73,7 @@
     "plusargs": [
       "+case=workload +case_dir=build/eco/src/tests/cases",
       "+case=apply_race,stall +case_dir=build/eco/src/tests/cases",
-      "+case=backpressure,antenna_interferer +case_dir=build/eco/src/tests/cases",
+      "+case=backpressure,antenna_interferer,refused_slot +case_dir=build/eco/src/tests/cases",
       "+case=bist,antenna_count +case_dir=build/eco/src/tests/cases",
       "+case=f1_shifts,delay +case_dir=build/eco/src/tests/cases",
       "+case=f2_full,scramble +case_dir=build/eco/src/tests/cases",

@@ -108,7 +108,7 @@ class Case:
         self.cycles += len(words) + 10
 
     # Slots
-    def slot(self, ns, plan, count=None, gap=0, idle=None, erasures=False, latency=False, lost=None):
+    def slot(self, ns, plan, count=None, gap=0, idle=None, erasures=False, latency=False, lost=None, refused=False):
         grid = slot_grid(ns, self.true_cfg, plan.f1_users, plan.f2_users, self.rng, self.channel)
         self.model.settle(ns)
         if self.model.config == UNCERTAIN:
@@ -118,7 +118,7 @@ class Case:
             del lines[lost]
         count = len(lines) if count is None else count
         name = self.file('slot', '.re', lines)
-        state, outcome, words = self.model.slot(ns, grid, count, lost=lost is not None, gap=gap)
+        state, outcome, words = self.model.slot(ns, grid, count, lost=lost is not None, gap=gap, refused=refused)
         if outcome is not None:
             self.check(ns, plan, self.loaded.pop(ns, None), outcome, erasures)
         if words:
@@ -1057,6 +1057,31 @@ def run_f2_threshold():
     return case.finish()
 
 
+def run_refused_slot():
+    cfg = base_config(35)
+    case = Case('refused_slot', 125, cfg, [
+        'A slot start refused because its bank is still in use. Subframe 0 runs at full store',
+        'load with its two slots back to back, and even slot 2 starts at once after odd slot',
+        '1, while the lanes still work on slot 0, so its start is refused and it counts as',
+        'dropped. Slot 2 has no page. Odd slot 3 comes once the lanes have finished slot 1: its',
+        'format 1 results come out, and its format 2 resources give erasures because its even',
+        'slot was refused. Subframe 4 then decodes normally.',
+    ])
+    start(case, cfg)
+    plans = mixed_subframe(case)
+    case.desc(plans[0], 0)
+    case.desc(plans[1], 1)
+    case.slot(0, plans[0], idle=0)
+    case.slot(1, plans[1], idle=0)
+    case.comment('Slot 2 starts while the lanes work on slot 0')
+    case.slot(2, SlotPlan(), refused=True, idle=4 * SLOT_GAP_CYCLES)
+    plans = mixed_subframe(case, f2_count=6)
+    case.desc(plans[1], 3)
+    case.slot(3, plans[1], erasures=True)
+    run_subframe(case, 4, mixed_subframe(case, f2_count=6))
+    return case.finish()
+
+
 def trim(plan, per_prb):
     kept = []
     counts = {}
@@ -1072,7 +1097,7 @@ def trim(plan, per_prb):
 RUNS = [run_workload, run_f1_shifts, run_f2_full, run_dtx_full, run_s_odd, run_reset_core, run_reset_ring,
         run_tags, run_apply_race, run_bist, run_backpressure, run_test_mode, run_scramble, run_delay, run_page_loss,
         run_prb4, run_stall, run_worst_page, run_prb4_2l, run_late_list, run_f2_round, run_lost_even,
-        run_f2_threshold]
+        run_f2_threshold, run_refused_slot]
 
 
 def main():

@@ -837,7 +837,7 @@ class Detector:
             self.dropped = 0
 
     # Slots
-    def slot(self, ns, grid, count=None, lost=False, gap=0):
+    def slot(self, ns, grid, count=None, lost=False, gap=0, refused=False):
         writer = self.writer
         self.settle(ns)
         ended = writer.state == 'receive'
@@ -854,6 +854,12 @@ class Detector:
             writer.quiet = (gap, gap)
             self.try_copy()
             return state, None, []
+        if refused:
+            self.lose_slot()
+            writer.resync()
+            writer.quiet = (gap, gap)
+            self.try_copy()
+            return 'refused', None, []
         if self.config == UNCERTAIN:
             raise ModelError('slot started while the configuration is uncertain')
         cfg = self.config

@@ -197,6 +197,13 @@ module sequencer #(
   logic [4:0]  page_slot [2];
   logic [1:0]  page_slot_valid;
 
+  // Pairing of an odd slot with the even slot just before it
+  logic        even_ready;
+  logic [4:0]  even_num;
+  logic        pair_now;
+  logic        pending_pair;
+  logic        slot_pair;
+
   // Descriptor page numbers against the writing slot
   logic [4:0]  page_num [2];
   logic [4:0]  class_num;
@@ -320,6 +327,9 @@ module sequencer #(
 
   // Drop a stale page when a slot of its parity starts
   assign start_discard = start_check && page_usable[writing_parity] && !page_owned[writing_parity] && !page_match && !page_later;
+
+  // Pair an odd slot with the even slot taken just before it
+  assign pair_now = even_ready && ((even_num + 5'd1) == slot_done_num);
 
   // Pick the oldest waiting slot
   always_comb begin
@@ -503,6 +513,10 @@ module sequencer #(
       page_slot[0] <= '0;
       page_slot[1] <= '0;
       page_slot_valid <= '0;
+      even_ready <= 1'b0;
+      even_num <= '0;
+      pending_pair <= 1'b0;
+      slot_pair <= 1'b0;
       mrc_slot_start <= 1'b0;
       lane_u <= '0;
       lane_ncs <= '0;
@@ -546,6 +560,7 @@ module sequencer #(
       freed_wait <= '0;
       free_valid <= 1'b0;
       page_slot_valid <= '0;
+      even_ready <= 1'b0;
       mrc_slot_start <= 1'b0;
       settle <= '0;
       l_valid <= 1'b0;
@@ -606,6 +621,19 @@ module sequencer #(
         end
       end
 
+      // Track the last slot to end at the input
+      // Only an even slot taken for the lanes can pair with the odd slot after it. A refused, partial or
+      // unused slot, or a copy, breaks the pair, and the odd slot keeps its pairing until it is decoded.
+      if (slot_done || slot_partial || slot_refused || copy_done) begin
+        even_ready <= done_takes && !done_parity && !slot_partial && !slot_refused && !copy_done;
+      end
+      if (slot_done) begin
+        even_num <= slot_done_num;
+      end
+      if (done_takes && done_parity) begin
+        pending_pair <= pair_now;
+      end
+
       // Forget the even slot of a subframe that a copy splits
       if (copy_done) begin
         page_slot_valid[0] <= 1'b0;
@@ -621,6 +649,9 @@ module sequencer #(
         lanes_done <= 1'b0;
         page_slot[cand_parity] <= cand_num;
         page_slot_valid[cand_parity] <= 1'b1;
+        if (cand_parity) begin
+          slot_pair <= (pending == 2'b00) ? pair_now : pending_pair;
+        end
         lane_u <= group_value;
         lane_ncs <= cand_parity ? ncs_odd : ncs_even;
         f_next_prb <= '0;
@@ -939,7 +970,7 @@ module sequencer #(
             dec_count <= dl_count;
             dec_slot <= page_slot[1];
             dec_f1_prbs <= dl_f1_prbs;
-            dec_erase <= !(page_slot_valid[0] && page_slot_valid[1] && ((page_slot[0] + 5'd1) == page_slot[1]));
+            dec_erase <= !(slot_pair && page_slot_valid[0] && page_slot_valid[1] && ((page_slot[0] + 5'd1) == page_slot[1]));
             dec_guard <= 2'd3;
           end
         end
