@@ -79,10 +79,10 @@ module corr_lane (
   logic [1:0]  record_list [2];
   logic [7:0]  f2_hold;
   logic [1:0]  in_flight;
-  logic        front_valid [1:FRONT_DEPTH];
-  logic [3:0]  front_index [1:FRONT_DEPTH];
-  logic [2:0]  front_symbol [1:FRONT_DEPTH];
-  logic        front_record [1:FRONT_DEPTH];
+  logic        front_valid [FRONT_DEPTH];
+  logic [3:0]  front_index [FRONT_DEPTH];
+  logic [2:0]  front_symbol [FRONT_DEPTH];
+  logic        front_record [FRONT_DEPTH];
   logic signed [9:0] rotated_re;
   logic signed [9:0] rotated_im;
   logic        symbol_end;
@@ -108,10 +108,10 @@ module corr_lane (
   logic signed [13:0] window_im;
   logic signed [11:0] plain_re;
   logic signed [11:0] plain_im;
-  logic        back_valid [1:BACK_DEPTH];
-  logic [3:0]  back_tap [1:BACK_DEPTH];
-  logic [2:0]  back_symbol [1:BACK_DEPTH];
-  logic        back_record [1:BACK_DEPTH];
+  logic        back_valid [BACK_DEPTH];
+  logic [3:0]  back_tap [BACK_DEPTH];
+  logic [2:0]  back_symbol [BACK_DEPTH];
+  logic        back_record [BACK_DEPTH];
   logic        stage2_f1;
   logic        stage3_f1;
   logic        data_enable;
@@ -288,33 +288,33 @@ module corr_lane (
   // Carry the sample index to the transform
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= FRONT_DEPTH; s++) begin
+      for (int s = 0; s < FRONT_DEPTH; s++) begin
         front_valid[s] <= 1'b0;
       end
     end else if (flush) begin
-      for (int s = 1; s <= FRONT_DEPTH; s++) begin
+      for (int s = 0; s < FRONT_DEPTH; s++) begin
         front_valid[s] <= 1'b0;
       end
     end else begin
-      front_valid[1] <= read_active;
-      for (int s = 2; s <= FRONT_DEPTH; s++) begin
+      front_valid[0] <= read_active;
+      for (int s = 1; s < FRONT_DEPTH; s++) begin
         front_valid[s] <= front_valid[s - 1];
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    front_index[1] <= read_index;
-    front_symbol[1] <= read_symbol;
-    front_record[1] <= read_record;
-    for (int s = 2; s <= FRONT_DEPTH; s++) begin
+    front_index[0] <= read_index;
+    front_symbol[0] <= read_symbol;
+    front_record[0] <= read_record;
+    for (int s = 1; s < FRONT_DEPTH; s++) begin
       front_index[s] <= front_index[s - 1];
       front_symbol[s] <= front_symbol[s - 1];
       front_record[s] <= front_record[s - 1];
     end
   end
 
-  assign symbol_end = front_valid[8] && front_index[8] == 4'd11;
+  assign symbol_end = front_valid[7] && front_index[7] == 4'd11;
 
   // Step through the taps of a finished symbol
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -348,8 +348,8 @@ module corr_lane (
 
   always_ff @(posedge lane_clk) begin
     if (symbol_end) begin
-      readout_symbol <= front_symbol[8];
-      readout_record <= front_record[8];
+      readout_symbol <= front_symbol[7];
+      readout_record <= front_record[7];
     end
     combine_step <= readout_step;
     combine_symbol <= readout_symbol;
@@ -371,7 +371,7 @@ module corr_lane (
     .test_mode    (test_mode),
     .in_re        (rotated_re),
     .in_im        (rotated_im),
-    .index        (front_index[6]),
+    .index        (front_index[5]),
     .symbol_end   (symbol_end),
     .read_step    (readout_step),
     .tap_re       (tap_re),
@@ -396,26 +396,26 @@ module corr_lane (
   // Carry the tap index through despreading
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 1; s <= BACK_DEPTH; s++) begin
+      for (int s = 0; s < BACK_DEPTH; s++) begin
         back_valid[s] <= 1'b0;
       end
     end else if (flush) begin
-      for (int s = 1; s <= BACK_DEPTH; s++) begin
+      for (int s = 0; s < BACK_DEPTH; s++) begin
         back_valid[s] <= 1'b0;
       end
     end else begin
-      back_valid[1] <= emit_valid[1];
-      for (int s = 2; s <= BACK_DEPTH; s++) begin
+      back_valid[0] <= emit_valid[1];
+      for (int s = 1; s < BACK_DEPTH; s++) begin
         back_valid[s] <= back_valid[s - 1];
       end
     end
   end
 
   always_ff @(posedge lane_clk) begin
-    back_tap[1] <= emit_tap[1];
-    back_symbol[1] <= emit_symbol[1];
-    back_record[1] <= emit_record[1];
-    for (int s = 2; s <= BACK_DEPTH; s++) begin
+    back_tap[0] <= emit_tap[1];
+    back_symbol[0] <= emit_symbol[1];
+    back_record[0] <= emit_record[1];
+    for (int s = 1; s < BACK_DEPTH; s++) begin
       back_tap[s] <= back_tap[s - 1];
       back_symbol[s] <= back_symbol[s - 1];
       back_record[s] <= back_record[s - 1];
@@ -423,17 +423,17 @@ module corr_lane (
   end
 
   // Decode the symbol roles
-  assign stage2_f1 = back_valid[2] && !record_f2[back_record[2]];
-  assign stage3_f1 = back_valid[3] && !record_f2[back_record[3]];
-  assign data_enable = stage2_f1 && (back_symbol[2] <= 3'd1 || back_symbol[2] >= 3'd5);
-  assign data_step = (back_symbol[2] >= 3'd5) ? 2'(back_symbol[2] - 3'd3) : back_symbol[2][1:0];
-  assign dmrs_enable = stage2_f1 && back_symbol[2] >= 3'd2 && back_symbol[2] <= 3'd4;
-  assign dmrs_step = 2'(back_symbol[2] - 3'd2);
-  assign final_enable = stage3_f1 && back_symbol[3] == 3'd6;
-  assign value_enable = back_valid[5] && record_f2[back_record[5]];
-  assign value_field = (back_symbol[5] == 3'd6) ? 2'd2 : {1'b0, back_symbol[5][0]};
-  assign data_load = back_valid[5] && !record_f2[back_record[5]] && back_symbol[5] == 3'd6;
-  assign noise_enable = back_valid[7] && !record_f2[back_record[7]] && back_symbol[7] == 3'd6;
+  assign stage2_f1 = back_valid[1] && !record_f2[back_record[1]];
+  assign stage3_f1 = back_valid[2] && !record_f2[back_record[2]];
+  assign data_enable = stage2_f1 && (back_symbol[1] <= 3'd1 || back_symbol[1] >= 3'd5);
+  assign data_step = (back_symbol[1] >= 3'd5) ? 2'(back_symbol[1] - 3'd3) : back_symbol[1][1:0];
+  assign dmrs_enable = stage2_f1 && back_symbol[1] >= 3'd2 && back_symbol[1] <= 3'd4;
+  assign dmrs_step = 2'(back_symbol[1] - 3'd2);
+  assign final_enable = stage3_f1 && back_symbol[2] == 3'd6;
+  assign value_enable = back_valid[4] && record_f2[back_record[4]];
+  assign value_field = (back_symbol[4] == 3'd6) ? 2'd2 : {1'b0, back_symbol[4][0]};
+  assign data_load = back_valid[4] && !record_f2[back_record[4]] && back_symbol[4] == 3'd6;
+  assign noise_enable = back_valid[6] && !record_f2[back_record[6]] && back_symbol[6] == 3'd6;
 
   // Read out the channel windows after the last DMRS symbol
   always_ff @(posedge lane_clk or negedge rst_n) begin
@@ -442,7 +442,7 @@ module corr_lane (
       channel_step <= '0;
     end else if (flush) begin
       channel_active <= 1'b0;
-    end else if (dmrs_enable && back_symbol[2] == 3'd4 && back_tap[2] == 4'd11) begin
+    end else if (dmrs_enable && back_symbol[1] == 3'd4 && back_tap[1] == 4'd11) begin
       channel_active <= 1'b1;
       channel_step <= '0;
     end else if (channel_active) begin
@@ -478,7 +478,7 @@ module corr_lane (
     .value_field    (value_field),
     .final_enable   (final_enable),
     .noise_enable   (noise_enable),
-    .noise_first    (back_tap[7] == 4'd0),
+    .noise_first    (back_tap[6] == 4'd0),
     .f1_shift       (f1_shift),
     .f2_shift       (f2_shift),
     .read_position  (data_position),
@@ -497,10 +497,10 @@ module corr_lane (
     end else if (flush) begin
       noise_valid <= 1'b0;
     end else begin
-      noise_valid <= noise_enable && back_tap[7] == 4'd11;
-      if (noise_enable && back_tap[7] == 4'd11) begin
-        noise_prb <= record_prb[back_record[7]];
-        noise_ant <= record_ant[back_record[7]];
+      noise_valid <= noise_enable && back_tap[6] == 4'd11;
+      if (noise_enable && back_tap[6] == 4'd11) begin
+        noise_prb <= record_prb[back_record[6]];
+        noise_ant <= record_ant[back_record[6]];
       end
     end
   end
@@ -520,8 +520,8 @@ module corr_lane (
   );
 
   // Walk the users of a drain or of a format 2 symbol
-  assign user_start_f1 = data_load && back_tap[5] == 4'd11;
-  assign user_start_f2 = value_enable && back_tap[5] == 4'd11;
+  assign user_start_f1 = data_load && back_tap[4] == 4'd11;
+  assign user_start_f2 = value_enable && back_tap[4] == 4'd11;
 
   // Leave the stores free in the gap cycles of a format 1 drain, so that the combiner can read one entry every four
   // cycles while both lanes drain.
@@ -543,12 +543,12 @@ module corr_lane (
       user_index <= '0;
       user_modulo <= '0;
       user_f2 <= user_start_f2;
-      user_symbol <= back_symbol[5];
-      user_record <= back_record[5];
+      user_symbol <= back_symbol[4];
+      user_record <= back_record[4];
       if (user_start_f2) begin
-        user_slots <= (record_count[back_record[5]] == 6'd0) ? 6'd1 : record_count[back_record[5]];
+        user_slots <= (record_count[back_record[4]] == 6'd0) ? 6'd1 : record_count[back_record[4]];
       end else begin
-        user_slots <= (record_count[back_record[5]] < 6'd2) ? 6'd2 : record_count[back_record[5]];
+        user_slots <= (record_count[back_record[4]] < 6'd2) ? 6'd2 : record_count[back_record[4]];
       end
     end else if (user_active) begin
       user_modulo <= (user_modulo == 4'd11) ? 4'd0 : user_modulo + 4'd1;

@@ -1,13 +1,13 @@
 // Rules of the lane window proof
 
   // Name the stages
-  // Flag arrays list their first element in the top bit, so emit_valid[1] is bit 0 and back_valid[k] is bit 7 - k.
+  // Flag arrays list their first element in the top bit, so emit_valid[1] is bit 0 and back_valid[k] is bit 6 - k.
   // The four-bit array emit_tap is held as one word with emit_tap[0] in bits 3:0.
   wire emit_valid_0 = gold_emit_valid[1];
   wire emit_valid_1 = gold_emit_valid[0];
   wire [3:0] emit_tap_0 = gold_emit_tap_0[3:0];
   wire [3:0] emit_tap_1 = gold_emit_tap_0[7:4];
-  wire [7:1] back_valid;
+  wire [6:0] back_valid;
   assign back_valid = {gold_back_valid[0], gold_back_valid[1], gold_back_valid[2], gold_back_valid[3],
                        gold_back_valid[4], gold_back_valid[5], gold_back_valid[6]};
 
@@ -16,11 +16,11 @@
 
   // Give the mutant copy the original's turned windows and squares where their inputs are alike
   // Both copies compute them alike from alike inputs. Free values there spare the prover the multipliers.
-  wire shared_u_despread_turn1_re = back_valid[2];
-  wire shared_u_despread_turn1_im = back_valid[2];
-  wire shared_u_despread_turn2_re = back_valid[2];
-  wire shared_u_despread_turn2_im = back_valid[2];
-  wire shared_u_despread_square_im = back_valid[6];
+  wire shared_u_despread_turn1_re = back_valid[1];
+  wire shared_u_despread_turn1_im = back_valid[1];
+  wire shared_u_despread_turn2_re = back_valid[1];
+  wire shared_u_despread_turn2_im = back_valid[1];
+  wire shared_u_despread_square_im = back_valid[5];
 
   always @* begin
     // Check that the taps of a symbol pass the stages one a cycle
@@ -48,24 +48,24 @@
     end
 
     // Check every value that carries the bit wherever its stage is valid
-    if (back_valid[1]) begin
+    if (back_valid[0]) begin
       window_alike: assert (gold_u_window_window_im == gate_u_window_window_im);
       plain_alike: assert (gold_u_window_plain_im == gate_u_window_plain_im);
     end
-    if (back_valid[2]) begin
+    if (back_valid[1]) begin
       window2_alike: assert (gold_u_despread_window2_im == gate_u_despread_window2_im);
       plain2_alike: assert (gold_u_despread_plain2_im == gate_u_despread_plain2_im);
     end
-    if (back_valid[3]) begin
+    if (back_valid[2]) begin
       window3_alike: assert (gold_u_despread_window3_im == gate_u_despread_window3_im);
     end
-    if (back_valid[4]) begin
+    if (back_valid[3]) begin
       value_alike: assert (gold_u_despread_value_in_im == gate_u_despread_value_in_im);
     end
-    if (back_valid[5]) begin
+    if (back_valid[4]) begin
       level_alike: assert (gold_u_despread_level_im == gate_u_despread_level_im);
     end
-    if (back_valid[7]) begin
+    if (back_valid[6]) begin
       power_alike: assert (gold_u_despread_power == gate_u_despread_power);
     end
   end
