@@ -78,8 +78,3 @@ scheme = "reset"
 from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through its own synchronizer"
-
-# Registers that synthesis merges
-[[retimed]]
-registers = ["g_lane[0].u_corr_lane.*"]
-reason = "synthesis joins equal registers of the lane's valid and step pipelines and its drain and despread stages, which the register-by-register comparison cannot pair; the equivalence proof of the placed netlist against the RTL passes in CI"
