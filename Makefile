@@ -63,7 +63,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sha
 	@grep -E '^(synthesis|Note: \[FLOW-040\])' $(LOGS)/synth.log || true
 
 # Floorplan, scan swap, pins and power grid
-$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/pdn.tcl flow/rc.tcl $(RC_HOOK) FORCE
+$(STAMPS)/floorplan.sha: $(NETLIST) constraints/func.sdc $(SETTINGS) flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl doc/pin_order.csv flow/pdn.tcl flow/rc.tcl $(RC_HOOK) FORCE
 	$(call stamp,$(PNR))
 
 $(FLOORPLAN): $(STAMPS)/floorplan.sha

@@ -38,6 +38,7 @@ set pin_screen_density 40
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_corner_clearance_um 20.0
+set pin_order_file doc/pin_order.csv
 
 # Routing layers
 set signal_layer_bottom Metal2

@@ -14,3 +14,6 @@ set spare_cover_groups 5
 
 # Global placement
 set unit_channels {g_lane[0]. south u_mrc_detect.g_half[0]. south g_lane[1]. north u_mrc_detect.g_half[1]. north}
+
+# Pins placed afresh in the derivative's outline
+set pin_order_file ""
