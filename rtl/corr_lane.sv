@@ -76,7 +76,7 @@ module corr_lane (
   logic        record_list [2];
   logic [7:0]  f2_hold;
   logic [1:0]  in_flight;
-  logic        front_valid [FRONT_DEPTH];
+  logic [FRONT_DEPTH-1:0] front_valid;
   logic [3:0]  front_index [FRONT_DEPTH];
   logic [2:0]  front_symbol [FRONT_DEPTH];
   logic        front_record [FRONT_DEPTH];
@@ -105,7 +105,7 @@ module corr_lane (
   logic signed [13:0] window_im;
   logic signed [11:0] plain_re;
   logic signed [11:0] plain_im;
-  logic        back_valid [BACK_DEPTH];
+  logic [BACK_DEPTH-1:0] back_valid;
   logic [3:0]  back_tap [BACK_DEPTH];
   logic [2:0]  back_symbol [BACK_DEPTH];
   logic        back_record [BACK_DEPTH];
@@ -279,18 +279,11 @@ module corr_lane (
   // Carry the sample index to the transform
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < FRONT_DEPTH; s++) begin
-        front_valid[s] <= 1'b0;
-      end
+      front_valid <= '0;
     end else if (flush) begin
-      for (int s = 0; s < FRONT_DEPTH; s++) begin
-        front_valid[s] <= 1'b0;
-      end
+      front_valid <= '0;
     end else begin
-      front_valid[0] <= read_active;
-      for (int s = 1; s < FRONT_DEPTH; s++) begin
-        front_valid[s] <= front_valid[s - 1];
-      end
+      front_valid <= {front_valid[FRONT_DEPTH-2:0], read_active};
     end
   end
 
@@ -387,18 +380,11 @@ module corr_lane (
   // Carry the tap index through despreading
   always_ff @(posedge lane_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int s = 0; s < BACK_DEPTH; s++) begin
-        back_valid[s] <= 1'b0;
-      end
+      back_valid <= '0;
     end else if (flush) begin
-      for (int s = 0; s < BACK_DEPTH; s++) begin
-        back_valid[s] <= 1'b0;
-      end
+      back_valid <= '0;
     end else begin
-      back_valid[0] <= emit_valid[1];
-      for (int s = 1; s < BACK_DEPTH; s++) begin
-        back_valid[s] <= back_valid[s - 1];
-      end
+      back_valid <= {back_valid[BACK_DEPTH-2:0], emit_valid[1]};
     end
   end
 

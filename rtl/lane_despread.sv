@@ -46,12 +46,12 @@ module lane_despread (
   logic signed [22:0] sum1_im;
   logic signed [22:0] sum2_re;
   logic signed [22:0] sum2_im;
-  logic signed [15:0] data_re [12][3];
-  logic signed [15:0] data_im [12][3];
+  logic [2:0][15:0]   data_re [12];
+  logic [2:0][15:0]   data_im [12];
   logic signed [13:0] noise_re [12];
   logic signed [13:0] noise_im [12];
-  logic signed [15:0] dmrs_re [12][3];
-  logic signed [15:0] dmrs_im [12][3];
+  logic [2:0][15:0]   dmrs_re [12];
+  logic [2:0][15:0]   dmrs_im [12];
   logic signed [15:0] data_next_re [3];
   logic signed [15:0] data_next_im [3];
   logic signed [13:0] noise_next_re;
@@ -181,12 +181,14 @@ module lane_despread (
       dmrs_re[i] <= dmrs_re[i + 1];
       dmrs_im[i] <= dmrs_im[i + 1];
     end
-    data_re[11] <= data_next_re;
-    data_im[11] <= data_next_im;
+    for (int c = 0; c < 3; c++) begin
+      data_re[11][c] <= data_next_re[c];
+      data_im[11][c] <= data_next_im[c];
+      dmrs_re[11][c] <= dmrs_next_re[c];
+      dmrs_im[11][c] <= dmrs_next_im[c];
+    end
     noise_re[11] <= noise_next_re;
     noise_im[11] <= noise_next_im;
-    dmrs_re[11] <= dmrs_next_re;
-    dmrs_im[11] <= dmrs_next_im;
   end
 
   // Scale the channel values and the data values

@@ -32,8 +32,8 @@ module lane_dft12 (
   logic [1:0]         quarter [3];
   logic               first;
   logic               restart;
-  logic signed [19:0] held_re [3][4];
-  logic signed [19:0] held_im [3][4];
+  logic [3:0][19:0]   held_re [3];
+  logic [3:0][19:0]   held_im [3];
   logic               held_clk;
   logic [3:0]         read_tap;
   logic [1:0]         read_group;
@@ -146,8 +146,12 @@ module lane_dft12 (
   );
 
   always_ff @(posedge held_clk) begin
-    held_re <= sum_re;
-    held_im <= sum_im;
+    for (int g = 0; g < 3; g++) begin
+      for (int r = 0; r < 4; r++) begin
+        held_re[g][r] <= sum_re[g][r];
+        held_im[g][r] <= sum_im[g][r];
+      end
+    end
   end
 
   // Read taps 10, 11, 0 .. 9
@@ -158,15 +162,15 @@ module lane_dft12 (
   always_ff @(posedge clk) begin
     combine_quarter <= 2'(read_tap / 4'd3);
     if ((read_tap / 4'd3) == 4'd1 || (read_tap / 4'd3) == 4'd3) begin
-      even_re <= 21'(held_re[read_group][0]) - 21'(held_re[read_group][2]);
-      even_im <= 21'(held_im[read_group][0]) - 21'(held_im[read_group][2]);
-      odd_re <= 21'(held_re[read_group][1]) - 21'(held_re[read_group][3]);
-      odd_im <= 21'(held_im[read_group][1]) - 21'(held_im[read_group][3]);
+      even_re <= 21'($signed(held_re[read_group][0])) - 21'($signed(held_re[read_group][2]));
+      even_im <= 21'($signed(held_im[read_group][0])) - 21'($signed(held_im[read_group][2]));
+      odd_re <= 21'($signed(held_re[read_group][1])) - 21'($signed(held_re[read_group][3]));
+      odd_im <= 21'($signed(held_im[read_group][1])) - 21'($signed(held_im[read_group][3]));
     end else begin
-      even_re <= 21'(held_re[read_group][0]) + 21'(held_re[read_group][2]);
-      even_im <= 21'(held_im[read_group][0]) + 21'(held_im[read_group][2]);
-      odd_re <= 21'(held_re[read_group][1]) + 21'(held_re[read_group][3]);
-      odd_im <= 21'(held_im[read_group][1]) + 21'(held_im[read_group][3]);
+      even_re <= 21'($signed(held_re[read_group][0])) + 21'($signed(held_re[read_group][2]));
+      even_im <= 21'($signed(held_im[read_group][0])) + 21'($signed(held_im[read_group][2]));
+      odd_re <= 21'($signed(held_re[read_group][1])) + 21'($signed(held_re[read_group][3]));
+      odd_im <= 21'($signed(held_im[read_group][1])) + 21'($signed(held_im[read_group][3]));
     end
   end
 

@@ -1,15 +1,14 @@
 // Rules of the lane window proof
 
   // Name the stages
-  // Flag arrays list their first element in the top bit, so emit_valid[1] is bit 0 and back_valid[k] is bit 6 - k.
+  // Flag arrays list their first element in the top bit, so emit_valid[1] is bit 0. back_valid is a vector.
   // The four-bit array emit_tap is held as one word with emit_tap[0] in bits 3:0.
   wire emit_valid_0 = gold_emit_valid[1];
   wire emit_valid_1 = gold_emit_valid[0];
   wire [3:0] emit_tap_0 = gold_emit_tap_0[3:0];
   wire [3:0] emit_tap_1 = gold_emit_tap_0[7:4];
   wire [6:0] back_valid;
-  assign back_valid = {gold_back_valid[0], gold_back_valid[1], gold_back_valid[2], gold_back_valid[3],
-                       gold_back_valid[4], gold_back_valid[5], gold_back_valid[6]};
+  assign back_valid = gold_back_valid;
 
   // Mark where the held bit 9 of tap 10 differs
   wire flipped = gold_u_window_tap10_im[9] ^ gate_u_window_tap10_im[9];
