@@ -322,11 +322,12 @@ the derivative's design description, ``design_2l.json``.
        layouts, stops the metal-only patch on a rejected hunk and changes
        the modules that the mutant proofs replace.
      - serious
-     - ``rtl/`` stays as released. The derivative's own copies of the
-       modules that it changes stand in ``rtl_2l/`` and its design
-       description lists them in place of the originals.
-     - ``rtl/`` unchanged since release 1.1; revision A rebuilt byte for
-       byte after each change to a shared flow script (run 21)
+     - The derivative's own copies of the modules that it changes stand in
+       ``rtl_2l/`` and its design description lists them in place of the
+       originals. ``rtl/`` changes only for a defect that both designs
+       share, and the mend goes into both.
+     - ``rtl/`` changed only by mends of defects that both designs share,
+       made in both and laid out again for every revision (run 22)
    * - D4
      - Each lane's list banks are freed only when their PRB completes, so
        at two lanes a long list on a late PRB has about 100 cycles to be

@@ -1114,12 +1114,15 @@ outline to 168 cycles per PRB-slot and at most 1,300 cycles of format 1
 latency, with revision A's other limits. Its revision B,
 ``pucch_detector_2l_revb``, is revision B's ECO, unchanged, on its routed
 layout. The function, the ports, the bench, the model and this
-specification are release 1.1's. The receive-chain exclusion stays a
-metal-only option of release 1.1 and is not in the derivative's RTL.
+specification are those of the one-lane design. The receive-chain exclusion
+stays a metal-only option of revisions A1 and B1 and is not in the
+derivative's RTL.
 
-The RTL of release 1.1 stays as released. The derivative's own copies of
-the modules that it changes stand in ``rtl_2l`` and its design description,
-``design_2l.json``, lists them in place of the originals.
+The one-lane RTL in ``rtl`` serves both designs. The derivative's own
+copies of the modules that it changes stand in ``rtl_2l`` and its design
+description, ``design_2l.json``, lists them in place of the originals. A
+mend of a defect that both designs share goes into ``rtl`` and into the
+derivative's copy of the module, where it has one.
 
 .. list-table:: Modules of the derivative
    :header-rows: 1
