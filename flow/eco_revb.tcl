@@ -92,8 +92,10 @@ foreach net [dict keys $clock_nets] {
         }
     }
 }
+set clock_places [dict create]
 foreach inst [dict keys $clock_cells] {
     $inst setDoNotTouch 1
+    dict set clock_places $inst [$inst getLocation]
 }
 puts "revb: [dict size $clock_cells] clock tree cells and [dict size $clock_nets] clock nets kept as they are"
 
@@ -381,19 +383,39 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
         puts "revb: round $round: nothing changed"
         break
     }
+    # Put every cell of the clock tree back where revision A has it and lock it with the others
+    # The tree's cells must not move at all, because sign-off's frozen check compares them with A's by place.
+    set restored 0
+    dict for {inst location} $clock_places {
+        if {[$inst getLocation] ne $location} {
+            $inst setLocation {*}$location
+            incr restored
+        }
+    }
     set locked {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        set status [$inst getPlacementStatus]
+        if {(![dict exists $changed [$inst getName]] || [dict exists $clock_places $inst]) && $status in {PLACED FIRM}} {
             $inst setPlacementStatus LOCKED
-            lappend locked $inst
+            lappend locked [list $inst $status]
         }
     }
     detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    foreach entry $locked {
+        lassign $entry inst status
+        $inst setPlacementStatus $status
+    }
+    set shifted 0
+    dict for {inst location} $clock_places {
+        if {[$inst getLocation] ne $location} {
+            incr shifted
+        }
+    }
+    if {$shifted > 0} {
+        error "revb: round $round: legalization moved $shifted cells of the clock tree"
     }
     check_placement -verbose
-    puts "revb: round $round: [dict size $changed] cells new, resized or moved, [llength $locked] locked"
+    puts "revb: round $round: [dict size $changed] cells new, resized or moved, [llength $locked] locked, $restored clock tree cells put back"
 
     # Destroy the wires of the nets whose pins changed or moved
     set moved [changed_cells $places_before]
