@@ -117,6 +117,41 @@ if {$antennas > 0} {
 }
 puts "eco: $antennas antenna violations"
 
+# Route a net over its slew limit again, alone
+# Where the touched nets leave an overflow, the global router also reroutes the nets around it, and a longer route
+# can take a net that the patch does not touch over its slew limit. Routed again with every other wire in place,
+# such a net takes the shortest way left. Metal alone changes, so the limit is met by wires or stays missed.
+for {set round 1} {$round <= 3} {incr round} {
+    extract_parasitics -ext_model_file $extraction_rules
+    write_spef $out_dir/slew_round.spef
+    read_scaled_spef $out_dir/slew_round.spef
+    with_output_to_variable report {report_check_types -max_slew -violators}
+    set slow_nets [dict create]
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $report] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin ne ""} {
+            dict set slow_nets [get_full_name [get_nets -of_objects $pin]] 1
+        }
+    }
+    puts "eco: slew round $round: [dict size $slow_nets] nets over their slew limit"
+    if {[dict size $slow_nets] == 0} {
+        break
+    }
+    global_route -start_incremental
+    foreach name [dict keys $slow_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: slew round $round: $name routed again"
+        }
+    }
+    global_route -end_incremental
+    detailed_route {*}$detail_options
+}
+file delete -force $out_dir/slew_round.spef
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+puts "eco: $antennas antenna violations after the slew rounds"
+
 # Prove that no cell was added, removed, resized, moved or turned
 set places_end [cell_places]
 set changed 0
