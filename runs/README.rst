@@ -204,3 +204,11 @@ the same rule.
      - 0
      - 0
      - first 56.0 %; second A 55.0 %, B 55.06 %
+   * - 22 mended RTL, every revision laid out again
+     - whole sign-off of A, B, A1 and B1 with ``--release`` and of the derivative and its B; own checks
+     - A +0.206, B +0.187, A1 +0.204, B1 +0.002; derivative +0.555, its B +0.294 (sign-off)
+     - 0.000
+     - A +0.073, B +0.053, A1 +0.073, B1 +0.053; derivative +0.059, its B +0.039 (sign-off)
+     - 0
+     - 0
+     - A 55.4 %, B 55.65 %; derivative 54.75 %, its B 54.82 %
