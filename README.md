@@ -17,47 +17,45 @@ cells.
 
 ![Routed layout](doc/images/routed.png)
 
-**Status: release 1.1 is signed off; the two-lane derivative has had its
-first full pass and its RTL is frozen (section Two-lane derivative).** Run 19 is a clean
-`SIGNOFF_OPTIONS=--release make signoff` of commit 87cf1c6 with an empty
-build folder: it built A from the RTL to GDS with the spares, B by its ECO
-on A, and A1 and B1 by the metal-only ECO on A and B, and ran the sign-off
-command at the release bars on all four. Each gave SIGNOFF PASS (A 29
-checks, B, A1 and B1 30 each), with every figure as run 18 recorded it in
-`runs/signoff.csv`, and all 27 own checks passed. Release 1.0 (below)
-stays signed off. Each figure below names the run that made it; the runs
-are described in `runs/`, whose records hold the report excerpts
-(`runs/19-release-1-1-signoff.rst`). Commits after 87cf1c6 add the mutant
-proofs, documents, the patched bench's carried-over hunks and the two-lane
-derivative. They leave release 1.1's RTL, constraints and sign-off
-configurations as they are. The derivative changes shared layout scripts
-and the Makefile, and after each such change a build of A from the RTL gave
-run 19's final DEF byte for byte (run 21).
+**Status: release 1.2 is signed off; the two-lane derivative is laid out
+again with its mends and is open only on its record.** Release 1.2 is
+release 1.1 with two format 2 defects mended in the RTL (the pairing of an
+odd slot with its even slot, and in the derivative the format 2 threshold),
+laid out again from the RTL of commit ba0f8d9: A by the whole flow, B by
+its ECO on A, and A1 and B1 by the metal-only ECO on A and B. Run 22 built
+every layout from an empty build folder, A, B and A1 at commit 64a51ee and
+B1 at commit fd31d40, and ran the sign-off command with `--release` on
+each: all four gave SIGNOFF PASS (A 30 checks, B, A1 and B1 31 each), after
+a record run of each that wrote `runs/signoff.csv`, and every own check of
+the four passed. Sign-off's `rtl` check now covers every register, the
+correlator lane included, with no register listed as moved (section Open
+items). Release 1.1 (below) is superseded. Each figure below names the run
+that made it; the run record is `runs/22-mended-rtl.rst`.
 
 | Target | Limit | A | B | A1 | B1 | Run |
 |---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | run 19 |
-| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | 336 | bench `workload`, run 19 |
-| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | 2,321 | bench `workload`, run 19 |
-| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.224 ns | +0.170 ns | +0.221 ns | +0.140 ns | run 19, sign-off slack |
-| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.067 ns | +0.023 ns | +0.067 ns | +0.023 ns | run 19, sign-off slack |
-| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | met | run 19, sign-off electrical |
-| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 80 ps, 0.086 ns | 86 ps, 0.088 ns | 81 ps, 0.086 ns | 86 ps, 0.088 ns | run 19, sign-off clocks |
-| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | 0.054 % VDD, 0.037 % VSS | run 19, sign-off ir |
-| Power at the workload, typical corner | | 72.5 mW | 72.6 mW | 72.5 mW | 72.6 mW | run 19, sign-off power |
-| Utilization | 56 % | 55.1 % | 55.3 % | the same cells | the same cells | run 19, sign-off placement and goals |
-| B's ECO, instances touched | 4 % of A's | | 1.26 % (1.41 % by sign-off's count) | | | run 19, `make check-revb`, sign-off goals |
-| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | unchanged; Metal1 to Metal5 and Via1 to Via4 changed | run 19, `make compare-gds-a1`, `-b1` |
-| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 68 spares rewired | 0; 68 spares rewired | run 19, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
-| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | clean | run 19, sign-off routing, antenna, drc, lvs |
-| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (56 s); sign-off equiv and rtl pass | proved (57 s); sign-off equiv and rtl pass | proved (45 s); sign-off equiv and rtl pass | proved (48 s); sign-off equiv and rtl pass | run 19, `make equivalence`, `-revb`, `-a1`, `-b1` |
-| Scan chains, flushed | 8 | 7 x 1,960 to 1,961 and 262 flip-flops | the same | the same chains | the same chains | run 19, `make scan-flush` and its variants |
-| No unknown control output after reset | | passes | passes | passes | passes | run 19, `make four-state` and its variants |
-| RTL lines and branches covered | 90 % | 98.0 %, 94.9 % | the same RTL | 98.0 %, 94.9 % | the patched RTL | run 19, sign-off coverage |
-| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 90 %; the 4 survivors proved equivalent | the same RTL | 93.3 %, 90 %; the same 4 survivors | the patched RTL | run 19, sign-off mutants; `make mutant-proofs` at 73f9914 |
-| Spares within 150 um of every logic cell | the patch's needs | 4 groups or more, 0 of 76,547 points short | the same spares | 68 used, 6,103 left | the same | run 19, `make check-spares`, the ECO's record |
-| clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.222 to 2.564 ns, 0 nets off their regions | the same tree, frozen | the same tree | the same tree | run 19, `make measure` |
-| Setup WNS at slow, fill estimated as 10 % more capacitance off the kept-clear nets | 0 ns (B, B1) | | +0.136 ns | +0.211 ns | +0.106 ns | run 19's layouts, `make paths-fill-estimate` (an estimate) |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS, 30 checks | PASS, 31 checks | PASS, 31 checks | PASS, 31 checks | run 22 |
+| Throughput, cycles per PRB-slot | 336 | 336 | 336 | 336 | 336 | bench `workload`, run 22 |
+| Format 1 latency, cycles | 2,500 | 2,321 | 2,321 | 2,321 | 2,321 | bench `workload`, run 22 |
+| Setup WNS at slow, 0.25 ns uncertainty, 5 % OCV | 0 ns | +0.206 ns | +0.187 ns | +0.204 ns | +0.002 ns | run 22, sign-off slack |
+| Hold WNS at slow and fast | 0 ns, with 40 ps (A, A1) and 60 ps (B, B1) uncertainty | +0.073 ns | +0.053 ns | +0.073 ns | +0.053 ns | run 22, sign-off slack |
+| Max transition on core nets, and loads | 1.0 ns (A, A1), 0.7 ns (B, B1), library loads | met | met | met | met | run 22, sign-off electrical |
+| Clock pin slew at typical, port skew of clk_core at slow | 150 ps, 0.5 ns | 76 ps, 0.061 ns | 81 ps, 0.056 ns | 76 ps, 0.061 ns | 83 ps, 0.056 ns | run 22, sign-off clocks |
+| Static IR drop per rail, fed at the TopMetal1 pins | 3 % | 0.033 % VDD, 0.043 % VSS | 0.033 %, 0.043 % | 0.033 %, 0.043 % | 0.033 %, 0.043 % | run 22, sign-off ir |
+| Power at the workload, typical corner | | 71.9 mW | 72.0 mW | 71.9 mW | 72.0 mW | run 22, sign-off power |
+| Utilization | 56 % | 55.4 % | 55.65 % | the same cells | the same cells | run 22, sign-off placement and goals |
+| B's ECO, instances touched | 4 % of A's | | 1.59 % (1,335 of 84,214; 1.74 % by sign-off's count) | | | run 22, `make check-revb`, sign-off goals |
+| Base layers, TopMetal1 and TopVia1 against the start's GDS | unchanged | | | unchanged | unchanged | run 22, `make compare-gds-a1`, `-b1` |
+| Cells added, removed, resized or moved by the ECO | 0 | | | 0; 74 spares rewired | 0; 74 spares rewired | run 22, `make check-eco-cells-a1`, `-b1`, sign-off frozen |
+| Router DRC, antennas, DRC main rules, LVS, on the filled GDS | 0 | clean | clean | clean | clean | run 22, sign-off routing, antenna, drc, lvs |
+| Equivalence of the routed netlist with the RTL (A1, B1: the patched RTL) | proved | proved (37 s); sign-off equiv and rtl pass | proved (36 s); sign-off equiv and rtl pass | proved (35 s); sign-off equiv and rtl pass | proved (34 s); sign-off equiv and rtl pass | run 22, `make equivalence`, `-revb`, `-a1`, `-b1` |
+| Sign-off's RTL comparison, compare points resting on random cycles | | 204 of 43,480 | 205 of 43,480 | 208 of 43,492 | 207 of 43,492 | run 22, sign-off rtl |
+| Scan chains, flushed | 8 | 7 x 1,962 and 262 flip-flops | the same | the same chains | the same chains | run 22, `make scan-flush` and its variants |
+| No unknown control output after reset | | passes | passes | passes | passes | run 22, `make four-state` and its variants |
+| RTL lines and branches covered | 90 % | 98.0 %, 95.0 % | the same RTL | passes | the patched RTL | run 22, sign-off coverage |
+| Mutants caught, all and control | 85 %, 70 % | 93.3 %, 95 %; survivors 23, 25 and 107 proved equivalent | the same RTL | passes | the patched RTL | run 22, sign-off mutants; `make mutant-proofs` |
+| Spares within 150 um of every logic cell | the patch's needs | 0 points short | the same spares | 74 used | the same | run 22, `make check-spares`, the ECO's record |
+| clk_core insertion at slow | spread under 1.43 ns, no clock net off its regions | 2.399 to 2.739 ns, 0 nets off their regions | the same tree, frozen | the same tree | the same tree | run 22, `make measure` |
 
 ## Two-lane derivative (release 2.0, part 1)
 
