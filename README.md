@@ -68,16 +68,19 @@ description, `design_2l.json`, lists them in place of the originals. The
 specification's section Two-lane derivative describes them, and the review
 table gives findings D1 to D4 with the runs that answer them.
 
-**Status: first full pass done, RTL frozen, not signed off.** The
-derivative's RTL is frozen at commit a75c1cb (the RTL of 27d18cf). A later
-change needs a reason from a report, a review or a failing test. Its outline
-for the limits is die 3,069.12 x 2,056.32 um (6,311,093 um2, core 3,048.96 x
-2,033.64 um), sized at 56 % for revision B's 2.39 mm2 of cells with 0.06 mm2
-of room for B's repairs; B then stands at 55.06 %. The run records are
-`runs/20-two-lane-rtl.rst` (RTL) and `runs/21-two-lane-first-pass.rst`
-(layouts and sign-off), and the figures below name their run. Run 21's
-first layout is that of commit 969d51a and its second that of ddd4576,
-which later commits leave as they are.
+**Status: laid out again with its mends (run 22), open only on its
+record, not signed off.** Its RTL is that of commit ba0f8d9: the frozen
+RTL of run 20 with the two format 2 mends of the one-lane RTL and its own
+(specification, section Two-lane derivative). Its outline for the limits is
+die 3,069.12 x 2,056.32 um (6,311,093 um2, core 3,048.96 x 2,033.64 um).
+Run 22 laid out the derivative and its B again at commit 64a51ee; their
+whole sign-off runs gave SIGNOFF OPEN, every check passing but the record
+(29 and 30 checks): setup +0.555 and +0.294 ns, hold +0.059 and +0.039 ns,
+port skew of clk_core 0.136 and 0.131 ns at slow, power 78.8 mW,
+utilization 54.75 % and 54.82 %, B's ECO 0.45 % of A's instances by
+sign-off's count, and the rtl check with 319 and 321 of 69,259 compare
+points on random cycles. The table below keeps runs 20 and 21's figures
+where run 22 did not measure them again.
 
 | Target | Limit | Derivative | Run |
 |---|---|---|---|
@@ -102,7 +105,9 @@ gives the outline above. Failing and open, by class, with their figures in
 
 - Record: no recorded figures for `pucch_detector_2l` or its B; they are
   recorded once the outline is locked.
-- Clocks: `make 2l-measure` fails its bars on the second layout (`clk_core`
+- Clocks: sign-off's clocks check passes on run 22's layouts. `make
+  2l-measure` still fails its insertion-spread bar there (run 22); run
+  21's figures for the second layout were: it fails its bars (`clk_core`
   insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns against 1.43; a
   scan chain's last register 0.932 ns from the mean against 0.4). The tree
   is release 1.1's design in a larger outline and is not yet designed again.
@@ -110,8 +115,9 @@ gives the outline above. Failing and open, by class, with their figures in
   the second layout (0.918 ns at slow, 0.608 ns at typical) and on B (0.915
   and 0.605 ns), against 0.5.
 - Spares: AND capacity 39 of the 40 that the 25 % margin asks at the worst
-  point, 683 of 115,650 points short, in the east region.
-- Equivalence of the routed netlist with the derivative's RTL had no answer
+  point, 803 of 113,359 points short, in the east region (run 22).
+- Equivalence of the routed netlist with the derivative's RTL was not run
+  on run 22's layouts; in run 21 it had no answer
   within the budget (2,512 s on the first layout, 2,403 s on the second
   with the synthesis hints); the placed netlist is proved in 41 s, and
   sign-off's `equiv` and `rtl` checks pass.
@@ -212,15 +218,31 @@ fill must bring, and the items listed below.
   in a tile's core and leaving out those inside the cut copies of cells. A
   rule that reaches over 30 um across a cut would be missed there. Both
   revisions gave no marker in 24 tiles.
-- Sign-off's register comparison with the RTL rests on 20,000 random cycles
-  for 324 of its 43,669 compare points (multiplier products of the
-  combiner); the rest is proved. The separate proof of each revision's
-  routed netlist against the RTL is complete.
-- Four of sign-off's 30 mutants survive every bench case, the same four on
-  A's and A1's RTL: bit 9 of the captured tap 10 in `lane_window`, the
+- Sign-off's `rtl` check covers every register of the design, the
+  correlator lane included, and lists no register as moved: ports,
+  outputs, every register's clock and reset, and the macro inputs are
+  proved, and the next states of all registers but those whose compare
+  points rest on 64 random runs of 20,000 cycles (A: 204 of 43,480 compare
+  points, 13,443 of 13,647 registers' next states proved; B 205, A1 208 of
+  43,492, B1 207; the derivative 319 of 69,259 and its B 321; run 22). The
+  separate proof of each release revision's routed netlist against the RTL
+  is complete.
+- B1's setup margin at slow is +0.002 ns (run 22): the metal-only ECO
+  routed a net over its slew limit again, and the longer route cost setup
+  time. The fill's effect on it was not estimated on run 22's layouts
+  (`make paths-fill-estimate` not run), and a 10 % capacitance rise on the
+  other nets took B1 of release 1.1 from +0.140 to +0.106 ns, so the fill
+  may take release 1.2's B1 below 0.
+- Not run on release 1.2's layouts: the hand-off views (`make views`), the
+  path reports, the fill estimate and the kit's extra rules in tiles
+  (`make drc-tiles-*`). The figures of those in this README are release
+  1.1's.
+- Three of sign-off's 30 mutants survive every bench case on release 1.2's
+  RTL (run 22): 23, bit 9 of the captured tap 10 in `lane_window`; 25, the
   sequencer's reset bypass stuck at 1 (sign-off names the shared
-  `test_mode` net after one of its loads), the result buffer's next
-  register, and the count walker's `cur_valid` without reset. No bench can
+  `test_mode` net after one of its loads); and 107, the result buffer's
+  next register. The proofs below also cover the count walker's
+  `cur_valid` without reset, a survivor of release 1.1. No bench can
   catch them: `make mutant-proofs` proves each equal to the RTL by
   k-induction, the walker at the ports of `sequencer` and the tap bit at
   the ports of `corr_lane` with all inputs free, the result buffer at its
