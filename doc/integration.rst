@@ -4,13 +4,17 @@ PUCCH detector integration guide
 ``pucch_detector`` is a flat hard block in IHP SG13G2 that detects the LTE
 PUCCH of a four-antenna small cell at 122.88 MHz. Its die is 2,659.20 x
 1,780.38 um, with the long side east-west, and it holds 14 SRAMs and about
-82,800 routed instances in revision A (run 19). This guide tells you where to place it,
+84,200 routed instances in revision A (run 22). This guide tells you where to place it,
 how to join its pins, supplies, clocks and resets, and which views you
 receive. The interface specification gives the ports and protocols, and the
 specification gives the function. It comes in two revisions, A and B, with
 the same pins and outline, which the project's README lists with the run
 that signed each off. Release 1.1 adds revisions A1 and B1, which differ
-from A and B in metal alone.
+from A and B in metal alone. Release 1.2 is the current one: all four
+revisions laid out again from the RTL of commit ba0f8d9. A figure marked
+run 22 is of its layouts, built at commit 64a51ee (A, B and A1) and
+fd31d40 (B1); one marked run 19 is of release 1.1's layouts, at commit
+87cf1c6.
 
 Placement and neighbours
 ------------------------
@@ -74,9 +78,9 @@ IR drop
 
 The specification allows a static drop of 3 % per rail, shared between the
 chip's grid and the block's. Revision A's sign-off measured the drop inside
-the block at the workload's power (72.5 mW at the typical corner), with each
-net fed at its TopMetal1 pins, and found 0.054 % on ``VDD`` and 0.037 % on
-``VSS`` (run 19). Your grid may therefore drop up to about 2.94 % on each
+the block at the workload's power (71.9 mW at the typical corner), with each
+net fed at its TopMetal1 pins, and found 0.033 % on ``VDD`` and 0.043 % on
+``VSS`` (run 22). Your grid may therefore drop up to about 2.95 % on each
 rail from the pads to the block's TopMetal1 pins. Dynamic drop was not
 analysed.
 
@@ -84,15 +88,15 @@ Clocks
 ------
 
 ============  =============================  ==============  ================================  ================================
-Clock         Functional mode                Shift mode      Insertion at slow (run 19)        Insertion at fast (run 19)
+Clock         Functional mode                Shift mode      Insertion at slow (run 22)        Insertion at fast (run 22)
 ============  =============================  ==============  ================================  ================================
-``clk_core``  8.138 ns (122.88 MHz)          40 ns (25 MHz)  2.222 to 2.564 ns, mean 2.370 ns  0.962 to 1.101 ns, mean 1.034 ns
-``ring_clk``  20 ns (50 MHz), asynchronous   40 ns (25 MHz)  1.955 to 2.025 ns, mean 1.965 ns  0.829 to 0.878 ns, mean 0.842 ns
+``clk_core``  8.138 ns (122.88 MHz)          40 ns (25 MHz)  2.399 to 2.739 ns, mean 2.517 ns  1.027 to 1.172 ns, mean 1.092 ns
+``ring_clk``  20 ns (50 MHz), asynchronous   40 ns (25 MHz)  1.706 to 1.770 ns, mean 1.715 ns  0.738 to 0.770 ns, mean 0.745 ns
 ============  =============================  ==============  ================================  ================================
 
 Insertion runs from the block's clock pin to the clock pins of its
 registers and SRAMs, as ``make measure`` gives it on revision A's layout of
-run 19. The clock tree is the same in all four revisions. The trunk of each clock runs from a
+run 22. The clock tree is the same in all four revisions. The trunk of each clock runs from a
 root beside its pin on the south edge round the east end of the SRAM band,
 and the SRAM clock pins lead the registers by about 0.4 ns by design (the
 specification, section Clock tree).
@@ -109,9 +113,9 @@ input it is the time from the clock edge to the pin, and for an output the
 time from the pin to the next clock edge. Each budget counts from the mean
 arrival of the port's clock at the block's registers, not from the clock
 pin. So clock your neighbours' registers when the clock reaches the
-block's registers on average, 2.370 ns after it reaches the block's
-``clk_core`` pin at slow (run 19), and the budgets below are yours. The
-block's port registers sit within 0.09 ns of that mean at slow (run 19,
+block's registers on average, 2.517 ns after it reaches the block's
+``clk_core`` pin at slow (run 22), and the budgets below are yours. The
+block's port registers sit within 0.07 ns of that mean at slow (run 22,
 sign-off clocks, against a bound of 0.5 ns).
 
 =====  ============  ==============  ===============================================
@@ -162,8 +166,8 @@ Scan and BIST
 
 Every flip-flop is a scan flip-flop on one of eight chains. Chains 0 to 6
 hold the ``clk_core`` flip-flops and chain 7 the ``ring_clk`` ones. In both
-revisions chains 0 to 6 hold 1,960 or 1,961 flip-flops each, the spare
-flip-flops among them, and chain 7 holds 262 (run 19, scan flush). The
+revisions chains 0 to 6 hold 1,962 flip-flops each, the spare
+flip-flops among them, and chain 7 holds 262 (run 22, scan flush). The
 chains are stitched during placement, so take their order from the netlist
 of the revision that you test. For scan shift, set ``test_mode`` and
 ``scan_en`` high and run both clocks at up to 25 MHz. ``test_mode`` opens
@@ -217,8 +221,11 @@ slack, and it leaves the layers above and below those wires free. Sign-off
 extracts no fill, so its effect on timing is an estimate. With the
 capacitance of every other net 10 % higher, the worst setup slack at slow
 is +0.214 ns for revision A and +0.136 ns for B, against +0.224 ns and
-+0.170 ns without fill (run 19's layouts). A1 and B1 give +0.211 ns and
-+0.106 ns, against +0.221 ns and +0.140 ns.
++0.170 ns without fill (release 1.1's layouts, run 19). A1 and B1 gave
++0.211 ns and +0.106 ns, against +0.221 ns and +0.140 ns. This estimate
+was not made again on release 1.2's layouts, whose setup slack at slow
+without fill is +0.206 ns (A), +0.187 ns (B), +0.204 ns (A1) and
++0.002 ns (B1) (run 22), so the fill may take B1 below 0.
 
 Revisions A and B
 -----------------
@@ -239,9 +246,9 @@ The RTL, the clock tree, the outline, the pins and the SRAM placement are
 frozen between the two. Both revisions have the same pins in the same
 order, so one floorplan slot serves either, but take each revision's
 netlist, parasitics and timing models from its own views. B's ECO
-touched 1,044 instances, 1.26 % of A's 82,811, and B's port timing
-differs from A's only through those cells (run 19, ``make check-revb``).
-B's utilization is 55.3 % against A's 55.1 %.
+touched 1,335 instances, 1.59 % of A's 84,214, and B's port timing
+differs from A's only through those cells (run 22, ``make check-revb``).
+B's utilization is 55.65 % against A's 55.4 %.
 
 Revisions A1 and B1
 -------------------
@@ -272,8 +279,8 @@ buffer, two 2:1 muxes, an A21OI, an O21AI, an XOR2 and a scan flip-flop.
 The gates' inputs are tied low and their outputs are open; the flip-flops
 are on ungated ``clk_core`` leaves and in the scan chains. Their instance
 names begin with ``spare_``. Revision B keeps all of them. The exclusion
-uses 68 of them on A1 (32 AND2, 24 buffers, 7 muxes, 4 flip-flops and an
-inverter), so every group but a few keeps its cells for a later change.
+uses 74 of them on A1 (32 AND2, 30 buffers, 7 muxes, 4 flip-flops and an
+inverter, run 22), so every group but a few keeps its cells for a later change.
 
 Open items
 ----------
@@ -287,11 +294,14 @@ These items remain open, as the project's README lists them.
 * The kit's extra DRC rules lie outside sign-off at this size. They were
   run on each revision's GDS apart from sign-off, as the README says with
   their result.
-* Sign-off's register comparison with the RTL rests on random cycles for
-  324 of its 43,669 compare points, multiplier products of the combiner.
-  The separate proof of each revision's routed netlist against the RTL is
-  complete.
-* Four mutants of sign-off's mutation run survive every bench case. Each
+* Sign-off's register comparison with the RTL covers every register, the
+  correlator lane included, and lists none as moved. Clocks, resets,
+  outputs and macro inputs are proved, and every register's next state but
+  those of the compare points that rest on 64 random runs of 20,000 cycles:
+  204 of 43,480 on A, 205 on B, 208 of 43,492 on A1 and 207 on B1 (run
+  22), products of the derotator and the combiner among them. The separate
+  proof of each revision's routed netlist against the RTL is complete.
+* Three mutants of sign-off's mutation run survive every bench case (run 22). Each
   is proved equal to the RTL by k-induction, two of them under an
   assumption that is itself proved on the whole design.
 * In the bench run ``reset_core``, whose slots come 2,200 cycles apart, one
