@@ -18,7 +18,7 @@ recorded, and an even slot that was refused, ended partial or had no page
 left page 0's older record in place. The sequencer now follows the last slot
 to end at the input: only an even slot taken for the lanes can pair with the
 odd slot after it, and the odd slot keeps its pairing from its completion to
-its decode (commit ccaeeed, in ``rtl/`` and ``rtl_2l/`` and in the model).
+its decode (commit 2ecae34, in ``rtl/`` and ``rtl_2l/`` and in the model).
 
 In the derivative, a PRB's format 1 threshold is formed ahead in the product
 engine that the format 2 noise mean shares. When the odd slot's last PRB had

@@ -105,15 +105,13 @@ gives the outline above. Failing and open, by class, with their figures in
 
 - Record: no recorded figures for `pucch_detector_2l` or its B; they are
   recorded once the outline is locked.
-- Clocks: sign-off's clocks check passes on run 22's layouts. `make
-  2l-measure` still fails its insertion-spread bar there (run 22); run
-  21's figures for the second layout were: it fails its bars (`clk_core`
-  insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns against 1.43; a
-  scan chain's last register 0.932 ns from the mean against 0.4). The tree
-  is release 1.1's design in a larger outline and is not yet designed again.
-  Sign-off's clocks check fails on the same register's port skew, on A of
-  the second layout (0.918 ns at slow, 0.608 ns at typical) and on B (0.915
-  and 0.605 ns), against 0.5.
+- Clocks: sign-off's clocks check passes on run 22's layouts (port skew
+  of `clk_core` at slow 0.136 ns on A, 0.131 ns on B, against 0.5). `make
+  2l-measure` fails its insertion-spread bar of 1.43 ns at slow (run 22).
+  Its figures were read in run 21, on the second layout: `clk_core`
+  insertion 1.855 to 3.626 ns at slow, a spread of 1.771 ns, and a scan
+  chain's last register 0.932 ns from the mean against 0.4. The tree is
+  release 1.1's design in a larger outline and is not yet designed again.
 - Spares: AND capacity 39 of the 40 that the 25 % margin asks at the worst
   point, 803 of 113,359 points short, in the east region (run 22).
 - Equivalence of the routed netlist with the derivative's RTL was not run
@@ -127,9 +125,7 @@ gives the outline above. Failing and open, by class, with their figures in
 The bench prints a mean of exactly 168 cycles per PRB-slot as 169 (it
 converts the mean plus 0.5, and the conversion already rounds), so
 `make two-lane-bench` forms the worst page's exact mean from the cycle of
-each result word. Release 1.1's four revisions are unchanged: each change to
-a shared flow script was followed by a build of A whose final DEF equals run
-19's (run 21), and A1's and B1's patched bench passes (`make eco-bench`).
+each result word.
 
 ## Release 1.1
 
