@@ -303,7 +303,7 @@ validates both configurations, runs `signoff` on the lock, design and
 bench, runs `make two-lane-bench` with its two broken demonstrations, and
 proves the derivative's surviving mutants equivalent
 (`make mutant-proofs-2l`). All 18 steps passed in a fresh clone of commit
-5f0e245 through `.ci/run` with an empty HOME, its steps taking 679 s on this
+7f47a67 through `.ci/run` with an empty HOME, its steps taking 641 s on this
 project's machine; the commits after it change only documents.
 
 Every layout stage times the design with sign-off's parasitics: the
