@@ -351,6 +351,9 @@ include make/eco_checks.mk
 # Proofs of the mutants that survive every bench case
 include make/mutants.mk
 
+# One-line faults that the bench must catch
+include make/bench_faults.mk
+
 # Two-lane derivative
 include make/derivative.mk
 

@@ -74,7 +74,7 @@
       "+case=workload",
       "+case=apply_race,stall",
       "+case=backpressure,refused_slot",
-      "+case=bist",
+      "+case=bist,bist_decode",
       "+case=f1_shifts,delay",
       "+case=f2_full,scramble",
       "+case=dtx_full,s_odd",

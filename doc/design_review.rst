@@ -60,7 +60,7 @@ bench run or layout run that covers it. Bench runs are named as in
      - serious
      - BIST entry drops the slot and holds ``desc_ready`` and ``res_valid``
        low. BIST exit resets the datapath.
-     - ``bist``
+     - ``bist``, ``bist_decode``
    * - R7
      - With the result buffer full for two slots, a waiting combiner reads
        a store page already rewritten.

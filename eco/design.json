@@ -74,7 +74,7 @@
       "+case=workload +case_dir=build/eco/src/tests/cases",
       "+case=apply_race,stall +case_dir=build/eco/src/tests/cases",
       "+case=backpressure,antenna_interferer,refused_slot +case_dir=build/eco/src/tests/cases",
-      "+case=bist,antenna_count +case_dir=build/eco/src/tests/cases",
+      "+case=bist,bist_decode,antenna_count +case_dir=build/eco/src/tests/cases",
       "+case=f1_shifts,delay +case_dir=build/eco/src/tests/cases",
       "+case=f2_full,scramble +case_dir=build/eco/src/tests/cases",
       "+case=dtx_full,s_odd +case_dir=build/eco/src/tests/cases",

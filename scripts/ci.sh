@@ -28,13 +28,14 @@ step() {
 # Compare a fresh generation of the bench cases with the committed ones
 cases_current() {
     rm -rf build/ci/cases
-    python3 -B model/gen_cases.py build/ci/cases && diff -r -x README.rst -x mutants build/ci/cases tests/cases
+    python3 -B model/gen_cases.py build/ci/cases && diff -r -x README.rst -x mutants -x faults.toml build/ci/cases tests/cases
 }
 
 step model python3 -B model/test_model.py
 step cases cases_current
 step function signoff run signoff/pucch_detector.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff
 step mutant-proofs make mutant-proofs
+step bench-faults make bench-faults bench-faults-broken
 step revb-config signoff validate signoff/pucch_detector_revb.toml
 step a1-config signoff validate signoff/pucch_detector_a1.toml
 step b1-config signoff validate signoff/pucch_detector_b1.toml

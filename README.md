@@ -289,11 +289,14 @@ runs each step.
     make 2l-revb         # the derivative's revision B
     make signoff-2l      # the derivative's and its B's sign-off runs and own checks
     make two-lane-bench  # the derivative's worst page held to its limits
+    make bench-faults    # the one-line faults of tests/cases/faults.toml, each caught by the bench
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-check, compares freshly generated bench cases with the committed ones,
 runs `signoff` on the lock, design, bench, mutants and coverage, proves
-the surviving mutants equivalent (`make mutant-proofs`), validates
+the surviving mutants equivalent (`make mutant-proofs`), runs the bench on
+the one-line faults of `tests/cases/faults.toml` and on runs that miss them
+(`make bench-faults`, `bench-faults-broken`), validates
 the configurations of B, A1 and B1, runs the patched bench of A1 and B1 on
 the patched RTL and its new cases against release 1.0's RTL, places the
 design, checks its constraints,
@@ -362,11 +365,11 @@ layers above and below them free.
 | `rtl_2l/` | the two-lane derivative's copies of the modules that it changes; `design_2l.json` lists its files |
 | `tb/` | top-level bench and the netlist benches |
 | `model/` | bit-exact reference model and bench case generator |
-| `tests/cases/` | generated bench cases, and the mutant copies with the rules of their proofs (`mutants/`) |
+| `tests/cases/` | generated bench cases, the mutant copies with the rules of their proofs (`mutants/`), and the one-line faults that the bench must catch (`faults.toml`) |
 | `constraints/` | SDC by mode, revision B's in `constraints/revb/` |
 | `flow/` | floorplan, grid, scan, placement, tree, routing, ECO, revision B's ECO, views, fill and GDS scripts |
-| `make/` | make fragments for revision B, the spares, A1 and B1 and their checks, the patched bench, the views, the path reports, the kit's extra and density decks, and the two-lane derivative and its bench |
-| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; the mutant proofs; CI and sign-off steps; the parasitics scaler |
+| `make/` | make fragments for revision B, the spares, A1 and B1 and their checks, the patched bench, the mutant proofs, the bench's fault runs, the views, the path reports, the kit's extra and density decks, and the two-lane derivative and its bench |
+| `scripts/` | floorplan, scan, netlist, revision B, view, pin order and DRC marker checks; the mutant proofs and the bench's fault runs; CI and sign-off steps; the parasitics scaler |
 | `tools/` | tool command lines, the synthesis script, the estimate hook and tool notes |
 | `signoff/` | sign-off configurations of release 1.1's four revisions and of the derivative and its B, locked limits, open items |
 | `runs/` | run table, run records and the sign-off record |
