@@ -233,6 +233,16 @@ fill must bring, and the items listed below.
   path reports, the fill estimate and the kit's extra rules in tiles
   (`make drc-tiles-*`). The figures of those in this README are release
   1.1's.
+- The bench run `bist_decode` (BIST entry while the decoder works on
+  format 2 words) joined the bench of every configuration after run 22,
+  with the one-line fault of the decode list walk that it catches (`make
+  bench-faults`). The RTL did not change, so run 22's layouts and verdicts
+  stand, but its bench, coverage and mutant figures were made without this
+  run. CI at commit ae18539 ran sign-off's lock, design, bench, mutants and
+  coverage with it on the one-lane RTL: 28 of 30 mutants and 19 of 20
+  control mutants caught, the same three survivors, lines 98.0 % and
+  branches 95.0 %; on the derivative's RTL it ran lock, design and bench
+  only. No layout's whole sign-off has run with it.
 - Three of sign-off's 30 mutants survive every bench case on release 1.2's
   RTL (run 22): 23, bit 9 of the captured tap 10 in `lane_window`; 25, the
   sequencer's reset bypass stuck at 1 (sign-off names the shared
@@ -305,8 +315,8 @@ runs the early sign-off on the placed DEF. For the two-lane derivative it
 validates both configurations, runs `signoff` on the lock, design and
 bench, runs `make two-lane-bench` with its two broken demonstrations, and
 proves the derivative's surviving mutants equivalent
-(`make mutant-proofs-2l`). All 18 steps passed in a fresh clone of commit
-7f47a67 through `.ci/run` with an empty HOME, its steps taking 641 s on this
+(`make mutant-proofs-2l`). All 19 steps passed in a fresh clone of commit
+ae18539 through `.ci/run` with an empty HOME, its steps taking 768 s on this
 project's machine; the commits after it change only documents.
 
 Every layout stage times the design with sign-off's parasitics: the
